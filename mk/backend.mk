@@ -58,6 +58,19 @@ $(BACKEND_VIEWS)/kps_lane_%.lib: $(BACKEND)/final.odb $(BACKEND)/final.spef
 	DESIGN=kps_lane CORNER=$* $(BACKEND_TIME) $(BACKEND_OPENROAD) \
 	  -log $(BACKEND_VIEWS)/kps_lane_$*.log flow/kps_lane/finish.tcl
 
+# The top reads the lane by level-neutral names: copies of the routed views.
+$(BACKEND)/kps_lane.lef: $(BACKEND_VIEWS)/kps_lane.lef
+	cp $< $@
+
+$(BACKEND)/kps_lane_slow.lib: $(BACKEND_VIEWS)/kps_lane_SS.lib
+	cp $< $@
+
+$(BACKEND)/kps_lane_typical.lib: $(BACKEND_VIEWS)/kps_lane_TT.lib
+	cp $< $@
+
+$(BACKEND)/kps_lane_fast.lib: $(BACKEND_VIEWS)/kps_lane_FF.lib
+	cp $< $@
+
 # GDS
 # The KLayout technology lists the LEFs relative to the DEF's folder, and
 # the stream keeps the kit's cells as instances. The kit's SRAM has no

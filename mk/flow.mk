@@ -29,12 +29,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth place lane-views ci-flow check-targets check-targets-top check-targets-fails
+.PHONY: FORCE synth place ci-flow check-targets check-targets-top check-targets-fails
 FORCE:
 
 synth: $(LANE)/synth.v $(TOP)/synth.v
 place: $(LANE)/place.odb $(TOP)/place.odb
-lane-views: $(LANE_VIEWS)
 
 # Synthesis
 $(LANE)/synth.inputs: FORCE $(LANE_RTL) flow/common/synth.tcl flow/common/platform.tcl
@@ -70,18 +69,6 @@ $(eval $(call stage_rule,kps_top,floorplan,$(TOP)/synth.v $(LANE_VIEWS) flow/kps
 $(eval $(call stage_rule,kps_top,global_place,$(TOP)/floorplan.odb $(LANE_VIEWS) \
   flow/kps_top/scan.tcl))
 $(eval $(call stage_rule,kps_top,place,$(TOP)/global_place.odb $(LANE_VIEWS)))
-
-# Lane views for the top, one session a corner
-$(LANE)/views.inputs: FORCE $(LANE)/place.odb $(FLOW_COMMON) flow/kps_lane/setup.tcl \
-  flow/kps_lane/views.tcl constraints/kps_lane.sdc
-	$(content_stamp)
-
-$(LANE)/kps_lane_%.lib: $(LANE)/views.inputs
-	DESIGN=kps_lane CORNER=$* $(STAGE_TIME) $(OPENROAD) -log $(LANE)/views_$*.log \
-	  flow/kps_lane/views.tcl
-
-$(LANE)/kps_lane.lef: $(LANE)/kps_lane_slow.lib
-	test -s $@
 
 # CI: the lane through global placement, with its checks
 ci-flow: $(LANE)/global_place.odb

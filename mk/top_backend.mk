@@ -1,4 +1,4 @@
-# kps_top back end: clock tree and global route
+# kps_top back end: clock tree, routing, final layout and sign-off
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -11,11 +11,14 @@ TOP_BACKEND_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/kps_top
 TOP_BACKEND_LANE_VIEWS := build/kps_lane/kps_lane.lef build/kps_lane/kps_lane_slow.lib \
   build/kps_lane/kps_lane_fast.lib
 
-.PHONY: top-backend-force top-cts top-groute
+.PHONY: top-backend-force top-cts top-groute top-route top-final top-gds top-signoff
 top-backend-force:
 
 top-cts: $(TOP_BACKEND)/cts.odb
 top-groute: $(TOP_BACKEND)/groute.odb
+top-route: $(TOP_BACKEND)/route.odb
+top-final: $(TOP_BACKEND)/final.odb $(TOP_BACKEND)/final.gds
+top-gds: $(TOP_BACKEND)/final.gds
 
 # Each stage reruns only when the content of one of its inputs changes: the
 # .inputs file holds their hashes.
@@ -34,9 +37,50 @@ $(TOP_BACKEND)/cts.odb: $(TOP_BACKEND)/cts.inputs
 	  flow/kps_top/cts.tcl
 
 $(TOP_BACKEND)/groute.inputs: top-backend-force $(TOP_BACKEND)/cts.odb flow/kps_top/route.tcl \
-  $(TOP_BACKEND_SETUP)
+  $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
 	$(top_backend_stamp)
 
 $(TOP_BACKEND)/groute.odb: $(TOP_BACKEND)/groute.inputs
 	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/groute.log \
 	  flow/kps_top/route.tcl
+
+$(TOP_BACKEND)/route.inputs: top-backend-force $(TOP_BACKEND)/groute.odb flow/kps_top/droute.tcl \
+  $(TOP_BACKEND_SETUP)
+	$(top_backend_stamp)
+
+$(TOP_BACKEND)/route.odb: $(TOP_BACKEND)/route.inputs
+	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/route.log \
+	  flow/kps_top/droute.tcl
+
+# Final database, netlist and SPEF
+$(TOP_BACKEND)/final.inputs: top-backend-force $(TOP_BACKEND)/route.odb flow/kps_top/finish.tcl \
+  $(TOP_BACKEND_SETUP)
+	$(top_backend_stamp)
+
+$(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/final.inputs
+	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/final.log \
+	  flow/kps_top/finish.tcl
+
+$(TOP_BACKEND)/final.def $(TOP_BACKEND)/final.v $(TOP_BACKEND)/final.spef: $(TOP_BACKEND)/final.odb
+	test -s $@
+
+# Assembled GDS
+# The lane's own GDS is merged with the kit's cells, and the SRAMs stay
+# empty cells as in the lane.
+TOP_LEFS := $(BACKEND_LEFS) $(BACKEND_VIEWS)/kps_lane.lef
+
+$(TOP_BACKEND)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_BACKEND)
+
+$(TOP_BACKEND)/final.gds: $(TOP_BACKEND)/final.def $(TOP_BACKEND)/klayout.lyt $(BACKEND)/final.gds
+	GDS_ALLOW_EMPTY=fakeram7_256x32 /usr/bin/time -f "%e s, %M kB" -o $(TOP_BACKEND)/final_gds.time \
+	  klayout -zz -rd design_name=kps_top \
+	  -rd in_def=$(TOP_BACKEND)/final.def -rd in_files="$(BACKEND_GDS) $(BACKEND)/final.gds" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BACKEND)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BACKEND)/final_gds.log 2>&1 \
+	  || { tail -20 $(TOP_BACKEND)/final_gds.log; exit 1; }
+
+# Full sign-off of the top, after the lane's own
+top-signoff: $(TOP_BACKEND)/final.odb $(TOP_BACKEND)/final.gds $(TOP_BACKEND)/synth.v
+	signoff run signoff/kps_top.toml --out build/signoff/kps_top -j 8

@@ -5,65 +5,16 @@ source $flow_dir/kps_top/setup.tcl
 source $platform_dir/liberty_suppressions.tcl
 set_thread_count 6
 
-# Lane views with the lane's own tree
-# The placed lane's views have ideal clocks, so every arc counts from the
-# lane clock pin and its clock pin carries the unbuffered net's 655 fF. Each
-# corner's view is rewritten with the lane tree's measured mean latency added
-# to its output arcs, its setup checks moved later and its hold checks later
-# by as much. The clock pin takes the 2.3 fF of the lane's root buffer.
-set lane_latency {slow 268.5 fast 158.2}
-set lane_clock_capacitance 2.3
-
-proc write_clocked_lane_view {corner latency} {
-  global project_dir build_dir lane_master lane_clock_capacitance
-  set source [open $project_dir/build/$lane_master/${lane_master}_$corner.lib]
-  set text [read $source]
-  close $source
-  set lines {}
-  set pin ""
-  set type ""
-  set table ""
-  foreach line [split $text \n] {
-    regexp {^\s*pin\("(\w+)"\)} $line -> pin
-    if {[regexp {^\s*timing\(\)} $line]} {
-      set type ""
-    }
-    regexp {timing_type : (\w+);} $line -> type
-    regexp {^\s*(\w+)\(\w*\) \{} $line -> table
-    if {$pin eq "clk" && [regexp {^(\s*)capacitance : } $line -> indent]} {
-      set line "${indent}capacitance : $lane_clock_capacitance;"
-    }
-    if {[regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent numbers]} {
-      set offset ""
-      switch -glob -- $type,$table {
-        rising_edge,cell_* { set offset $latency }
-        setup_rising,*_constraint { set offset [expr {-$latency}] }
-        hold_rising,*_constraint { set offset $latency }
-        *_clock_tree_path,cell_* { set offset set }
-      }
-      if {$offset eq "set"} {
-        set line [format {%svalues("%.5f");} $indent $latency]
-      } elseif {$offset ne ""} {
-        set shifted {}
-        foreach value [split $numbers ,] {
-          lappend shifted [format %.5f [expr {[string trim $value] + $offset}]]
-        }
-        set line "${indent}values(\"[join $shifted ,]\");"
-      }
-    }
-    lappend lines $line
-  }
-  set file_name $build_dir/${lane_master}_${corner}_clocked.lib
-  set channel [open $file_name w]
-  puts -nonewline $channel [join $lines \n]
-  close $channel
-  return $file_name
-}
+# Lane tree
+# The lane's mean register clock arrival in its routed layout, at SS and FF
+# from its sign-off run. The lane views carry it in their arcs already, and
+# the balance below sets the lane pins this much ahead of the top's flops.
+set lane_latency {slow 254.6 fast 151.1}
 
 # Views at the slow and fast corners
 define_corners slow fast
 foreach corner {slow fast} {
-  set lane_view [write_clocked_lane_view $corner [dict get $lane_latency $corner]]
+  set lane_view $project_dir/build/$lane_master/${lane_master}_$corner.lib
   foreach file [concat [cell_liberty_files $corner] [list $sram_liberty $lane_view]] {
     read_liberty -corner $corner $file
   }

@@ -1,16 +1,14 @@
-# kps_top global route
+# kps_top global route, repair at both corners, fill
 
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
 source $platform_dir/liberty_suppressions.tcl
-set_thread_count 6
+set_thread_count 8
 
 # Views at the slow and fast corners
-# The lane views with the lane tree's latency are the ones that the clock
-# tree stage wrote.
 define_corners slow fast
 foreach corner {slow fast} {
-  set lane_view $build_dir/${lane_master}_${corner}_clocked.lib
+  set lane_view $project_dir/build/$lane_master/${lane_master}_$corner.lib
   foreach file [concat [cell_liberty_files $corner] [list $sram_liberty $lane_view]] {
     read_liberty -corner $corner $file
   }
@@ -20,6 +18,8 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitic_estimates
 set_propagated_clock [all_clocks]
+dont_use_cells
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 proc report_corners {stage} {
   global build_dir
@@ -40,17 +40,43 @@ proc report_corners {stage} {
 
 # Global route
 # M8 and M9 carry the grid only. Clock nets keep to M4 and above, where
-# their wires were estimated. The route is kept with its overflow, so that
-# the congestion report and the timing show where it stands.
+# their wires were estimated.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/groute_congestion.rpt \
+  -verbose
 
-# Timing on global-route parasitics
+# Repair on global-route parasitics
 estimate_parasitics -global_routing
 file delete $build_dir/groute.rpt
 report_corners groute
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners groute
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+report_design_area
+
+# Fill
+# As in the lane, rows are filled before detailed routing, each Vt flavour
+# with fill of its own.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 save_stage groute

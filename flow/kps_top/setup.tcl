@@ -8,7 +8,10 @@ set lane_master kps_lane
 # lane L in column L mod C of C = LANES/2 rounded up, the south row at R0
 # and the north row mirrored, so that every lane's pins face the spine.
 set lane_channel 10.0
-set spine_utilization 0.50
+# The spine carries the deal bus and the result buses along its whole length
+# besides its own wiring. At 0.50 (22 um) global routing overflowed on M2, M4
+# and M6 over all of it, with M5 and M7 nearly empty.
+set spine_utilization 0.32
 set column_utilization 0.50
 set column_min_width 15.0
 set ingress_pin_layers {M4 M6}
@@ -28,6 +31,8 @@ set scan_chains 32
 set scan_chain_limit 400
 
 # Placement and routing
-set place_density 0.60
+# The west and east columns' cells diverged in global placement at 0.60
+# around the taller spine (GPL-0305). At 0.50 they settle.
+set place_density 0.50
 set min_routing_layer M2
 set max_routing_layer M7

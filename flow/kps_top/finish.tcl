@@ -1,0 +1,72 @@
+# kps_top final database, netlist and parasitics
+
+source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/kps_top/setup.tcl
+source $platform_dir/liberty_suppressions.tcl
+set_thread_count 8
+
+# Views at the slow and fast corners
+define_corners slow fast
+foreach corner {slow fast} {
+  set lane_view $project_dir/build/$lane_master/${lane_master}_$corner.lib
+  foreach file [concat [cell_liberty_files $corner] [list $sram_liberty $lane_view]] {
+    read_liberty -corner $corner $file
+  }
+}
+load_stage route
+
+# Net names
+# The clock trunk's buffers and the cloned clock gates drive nets of their
+# own name. A SPEF reader takes such a name for the instance's pin and drops
+# the net's parasitics, so these nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+set ::clock_tree_built 1
+read_constraints
+
+# Database, layout and netlist
+# They are written ahead of extraction, which drops the router's patches.
+save_stage final
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
+
+# Parasitics
+# The kit's technology LEF gives no resistance, so the extractor takes the
+# platform's estimates per um of each layer's minimum width and per cut.
+set tech [ord::get_db_tech]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set rc_file [open $platform_dir/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+)} $line -> name resistance]} {
+    set layer [$tech findLayer $name]
+    $layer setResistance [expr {$resistance * 1000 * [$layer getWidth] / double($dbu)}]
+  } elseif {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> name resistance]} {
+    [$tech findLayer $name] setResistance [expr {$resistance * 1000}]
+  }
+}
+close $rc_file
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+# Final report
+report_stage final
+set channel [open $build_dir/final.rpt a]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} {
+    set line [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $corner \
+      [dict get {max setup min hold} $side] \
+      [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    puts $line
+    puts $channel $line
+  }
+}
+close $channel
