@@ -145,32 +145,41 @@ beside the clock pin.
 Measured
 --------
 
-The lane figures are measured at the lane's clock-tree stage
-(``make build/kps_lane/cts.odb``), which writes them to ``cts_clock.rpt`` in
-the lane's build folder. Parasitics there are estimated from placement. The
-SRAM clock pins load the tree with the capacitance of the kit's only SRAM
-view, which is typical.
+The lane's figures come from its routed and extracted layout, as its
+sign-off run measures them (``make lane-signoff``). The top's come from its
+clock-tree stage (``make top-cts``, ``cts_clock.rpt`` in the top's build
+folder), with parasitics estimated from placement, and the flat figures
+from the flat clock check (``make flat-clock``) once the top is routed.
+Means are midway between early and late arrival. The SRAM clock pins load
+the lane tree with the capacitance of the kit's only SRAM view, which is
+typical.
 
 ================================================== ================================
 figure                                             result
 ================================================== ================================
-lane clock pin to lane flops, mean (SS)            268.5 ps (min 252.2, max 290.5)
-lane flop spread (SS)                              38.3 ps
-SRAM clock pins (SS)                               261.6 to 264.2 ps, 4.3 to 6.9 ps
-                                                   before the flops' mean
-lane clock pin to lane flops, mean and spread (FF) 158.2 ps, 25.5 ps
-top clock pin to lane clock pins, mean and spread  not measured yet
-top clock pin to top flops, mean and spread        not measured yet
-flat insertion, worst sink (SS)                    not measured yet
-flat skew over all sinks                           not measured yet
-lane port paths, worst setup and hold slack        not measured yet
-SRAM read path, worst setup slack (SS)             not measured yet
+lane clock pin to lane flops, mean (SS)            254.6 ps
+lane clock pin to lane flops, mean (TT, FF)        187.8 ps, 151.1 ps
+lane sink spread, flops and SRAM pins (SS)         44.8 ps
+top clock pin to lane clock pins (SS)              270.0 ps mean, 2.8 ps spread
+top clock pin to lane clock pins (FF)              167.9 ps mean, 12.1 ps spread
+lane flops' mean through the top (SS)              523.1 to 525.6 ps
+top clock pin to top flops (SS)                    529.6 ps mean, 58.8 ps spread
+top clock pin to top flops (FF)                    321.3 ps mean, 39.9 ps spread
+flat insertion and skew                            see the README's table
 ================================================== ================================
 
-The lane tree meets its 280 ps and 40 ps targets at SS, and the SRAM pins are
-before the flops' mean as the read path needs. The earliest flop is 12.0 ps
-before the latest SRAM pin, inside the 20 ps that the read path allows.
+The routed lane tree came in at 254.6 ps, 25 ps under its 280 ps target,
+but its spread is 44.8 ps against the planned 40 ps. The top's segment to
+the lane pins was set from that figure to 530 - 254.6 = 275.4 ps, and the
+trunk's delay buffers reach 270.0 ps, within half a buffer. The top flops
+keep their mean at the target, but their spread is twice the planned 30 ps,
+because the ungated flops and a few late gates cannot be brought earlier
+once the tree is built.
 
-The top's segment to the lane pins is to be set from the lane's mean. Keeping
-the lane flops at 530 ps asks for 530 - 268.5 = 261.5 ps instead of 250 ps.
-This waits for the top's clock tree, which is not built yet.
+At FF the two middle lanes are 12 ps ahead of the outer ones. Their delay
+buffer matches 121 um of spine wire at SS, and at FF the buffer gets faster
+while the wire does not. The ungated flops also drift late against the
+gated ones at FF, because the kit's ``ICGx1`` is 3.5 times slower at SS than
+at FF while the buffers scale by about 1.6. The ingress port registers sit
+on that ungated part, some 60 ps after the FF mean from which their input
+budget counts, and take delay cells for hold.

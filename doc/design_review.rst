@@ -140,10 +140,10 @@ Second review
    * - 4
      - The top's IR-drop check has no current for the lanes.
      - medium
-     - Each lane abstract carries its current at the top's analysis (24 mW
-       of SRAM plus logic and clock power from the workload). Open, because
-       the top's limits do not carry that figure yet.
-     - A pending item on the top's ``ir`` check until the first top IR run
+     - Each lane is loaded at the top's analysis with the power of its own
+       sign-off run (51.6 mW in the workload, of which 46.7 mW in the
+       SRAMs). Fixed: the top drops 1.09% against its 2.2%.
+     - The top's ``ir`` check in its whole sign-off run
    * - 5
      - The significance of the bytes within a chunk is undefined.
      - high

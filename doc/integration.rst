@@ -31,8 +31,8 @@ The hand-off consists of these views, which make builds from a clean checkout.
      - yes
      - yes, with the lanes as instances
    * - parasitics (SPEF)
-     - per corner
-     - per corner, the lanes' SPEF apart
+     - one, since the kit has one set of extraction rules
+     - one, the lanes' SPEF apart
    * - SDC
      - ``func`` and ``shift`` modes
      - ``func`` and ``shift`` modes

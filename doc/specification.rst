@@ -376,12 +376,14 @@ lane size. The spine's height depends on the logic beside each lane and not
 on the number of lanes. The plan put about 4,400 um² of spine logic on eight
 lanes (estimate), or about 1,100 um² for each facing pair of slices, and at
 about 50% density over one lane and one channel (118 um) that needs a spine of
-about 20 um. The floorplan script sets the height in the same way from the
-synthesized area of the fullest pair. The spine's horizontal layers M4 and M6
-then offer about 416 and 312 tracks, against the roughly 300 wires of the
-broadcast beat. Each column is sized for its logic at 50% density and is at
-least 15 um wide. The die is then about 15 + 366 + 15 = 396 um wide and
-2 x 106 + 20 = 232 um high at the planned lane size (estimate). The spine's
+about 20 um. That proved too low. At 50% the synthesized fullest pair
+(1,332 um²) gave a 22 um spine, whose horizontal layers were overflowed by
+the beat, the result buses and the slices' own wiring together, while the
+lanes block M1 to M6 on either side. The floorplan script now sets the
+height from the fullest pair at 32% density, which gives 34.56 um, and
+global routing then has no overflow. Each column is sized for its logic at
+50% density and is at least 15 um wide. The die is 403.488 x 259.2 um
+around the routed lane (110.592 x 111.78 um). The spine's
 centre line is at the middle of the west edge, so the clock pin enters
 straight into it, beside the ingress pins.
 

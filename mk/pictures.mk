@@ -1,4 +1,4 @@
-# Layout pictures of the placed levels for runs/
+# Layout pictures of the placed and routed levels for runs/
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 
@@ -13,4 +13,14 @@ runs/kps_lane_place.png: build/pictures/kps_lane_place.def scripts/layout_png.py
 	$(PYTHON_EXE) scripts/layout_png.py $< $@
 
 runs/kps_top_place.png: build/pictures/kps_top_place.def scripts/layout_png.py build/kps_lane/kps_lane.lef
+	$(PYTHON_EXE) scripts/layout_png.py $< $@ $(abspath build/kps_lane/kps_lane.lef)
+
+# Routed levels, from the final DEF
+.PHONY: final-pictures
+final-pictures: runs/kps_lane_final.png runs/kps_top_final.png
+
+runs/kps_lane_final.png: build/kps_lane/final.def scripts/layout_png.py
+	$(PYTHON_EXE) scripts/layout_png.py $< $@
+
+runs/kps_top_final.png: build/kps_top/final.def scripts/layout_png.py build/kps_lane/kps_lane.lef
 	$(PYTHON_EXE) scripts/layout_png.py $< $@ $(abspath build/kps_lane/kps_lane.lef)

@@ -11,13 +11,15 @@ TOP_BACKEND_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/kps_top
 TOP_BACKEND_LANE_VIEWS := build/kps_lane/kps_lane.lef build/kps_lane/kps_lane_slow.lib \
   build/kps_lane/kps_lane_fast.lib
 
-.PHONY: top-backend-force top-cts top-groute top-route top-final top-gds top-signoff
+.PHONY: top-backend-force top-cts top-groute top-route top-final top-views top-gds top-signoff
 top-backend-force:
 
 top-cts: $(TOP_BACKEND)/cts.odb
 top-groute: $(TOP_BACKEND)/groute.odb
 top-route: $(TOP_BACKEND)/route.odb
-top-final: $(TOP_BACKEND)/final.odb $(TOP_BACKEND)/final.gds
+top-final: $(TOP_BACKEND)/final.odb $(TOP_BACKEND)/final.gds top-views
+top-views: $(TOP_BACKEND)/views/kps_top_SS.lib $(TOP_BACKEND)/views/kps_top_TT.lib \
+  $(TOP_BACKEND)/views/kps_top_FF.lib
 top-gds: $(TOP_BACKEND)/final.gds
 
 # Each stage reruns only when the content of one of its inputs changes: the
@@ -61,8 +63,15 @@ $(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/final.inputs
 	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/final.log \
 	  flow/kps_top/finish.tcl
 
-$(TOP_BACKEND)/final.def $(TOP_BACKEND)/final.v $(TOP_BACKEND)/final.spef: $(TOP_BACKEND)/final.odb
+$(TOP_BACKEND)/final.def $(TOP_BACKEND)/final.v $(TOP_BACKEND)/final.spef \
+  $(TOP_BACKEND)/views/kps_top.lef: $(TOP_BACKEND)/final.odb
 	test -s $@
+
+# Timing views, one session a corner
+$(TOP_BACKEND)/views/kps_top_%.lib: $(TOP_BACKEND)/final.odb $(TOP_BACKEND)/final.spef
+	@mkdir -p $(@D)
+	DESIGN=kps_top CORNER=$* $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) \
+	  -log $(TOP_BACKEND)/views/kps_top_$*.log flow/kps_top/finish.tcl
 
 # Assembled GDS
 # The lane's own GDS is merged with the kit's cells, and the SRAMs stay

@@ -131,3 +131,43 @@ flow reports it.
      - 
      - 
      - `kps_top_clock_tree.rst`
+   * - lane whole sign-off run
+     - kps_lane
+     - sign-off
+     - 7.0
+     - 0
+     - 3.9 (FF)
+     - 0
+     - 0
+     - 4,859 um² cells
+     - `kps_lane_signoff.rst`
+   * - top, 34.56 um spine, one-pass global route
+     - kps_top
+     - placement
+     - -7.5 (ideal clocks)
+     - -15.7
+     - 
+     - 1,865 (from 78,593)
+     - 
+     - 
+     - `kps_top_route.rst`
+   * - top global route with repair
+     - kps_top
+     - global route
+     - -23.3
+     - -56.0
+     - -21.4 (FF)
+     - 0
+     - 
+     - 
+     - `kps_top_route.rst`
+   * - top detailed route, extracted
+     - kps_top
+     - GDS, extraction
+     - -28.4
+     - -303.2
+     - -12.0 (FF)
+     - 0
+     - 16 (router, M6 edge pins)
+     - 82,836 um², 80% with the lanes
+     - `kps_top_route.rst`

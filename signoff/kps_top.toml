@@ -39,3 +39,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; functional mode holds scan_en low"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[29]", "out_data[30]", "out_data[31]"]
+reason = "reserved bits of the result word, driven 0 as the interface specifies"
+
+# In func the lanes hold scan_en low, so no lane flop samples its scan input.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "scan data into each lane's own chains, sampled only in shift, where it is timed"

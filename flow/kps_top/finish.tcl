@@ -5,6 +5,24 @@ source $flow_dir/kps_top/setup.tcl
 source $platform_dir/liberty_suppressions.tcl
 set_thread_count 8
 
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# Timing view of one corner
+# One corner a session, as for the lane, and from the SDC without its
+# driving cells.
+if {[info exists ::env(CORNER)]} {
+  set tag $::env(CORNER)
+  read_views [dict get {SS slow TT typical FF fast} $tag]
+  load_stage final
+  read_spef $build_dir/final.spef
+  set ::clock_tree_built 1
+  set ::timing_view 1
+  read_constraints
+  write_timing_model -library_name kps_top_$tag $view_dir/kps_top_$tag.lib
+  exit
+}
+
 # Views at the slow and fast corners
 define_corners slow fast
 foreach corner {slow fast} {
@@ -26,6 +44,7 @@ foreach net [$block getNets] {
     $net rename ${name}_net
   }
 }
+
 set ::clock_tree_built 1
 read_constraints
 
@@ -34,6 +53,7 @@ read_constraints
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
+write_abstract_lef -bloat_occupied_layers $view_dir/kps_top.lef
 
 # Parasitics
 # The kit's technology LEF gives no resistance, so the extractor takes the

@@ -48,6 +48,10 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/groute
   -verbose
 
 # Repair on global-route parasitics
+# OpenROAD crashed (signal 11 or 6) in twelve of thirteen runs of this
+# stage, in these repairs, in the incremental routes or in the next timing
+# query, with or without the dont-use list and pin_access and on one to
+# eight threads. The routed top comes from the run that completed.
 estimate_parasitics -global_routing
 file delete $build_dir/groute.rpt
 report_corners groute

@@ -9,61 +9,95 @@ hardened partition with eight `fakeram7_256x32` SRAM banks, an 11-stage pass
 ring with an 8-input bitonic network, and refinement passes that read the next
 chunk of every tied key.
 
-![placed kps_top: two rows of three lanes, the spine between them, ingress column west, egress column east](runs/kps_top_place.png)
+![routed kps_top: two rows of three lanes, the 34.56 um spine between them, ingress column west, egress column east](runs/kps_top_final.png)
 
-The design is not signed off. Both levels are placed, the lane is routed with
-no router or antenna violations and streamed to GDS, and the top has its
-first clock tree. The placement and synthesis figures come from commit `0b25fbb`, the clock-tree and routing figures from the commit that adds `runs/kps_lane_route.rst` (run records in `runs/`).
+The design is not signed off. The lane is signed off (SIGNOFF PASS,
+`runs/kps_lane_signoff.rst`). The top is routed and streamed to GDS with the
+lanes merged in. Its whole sign-off run ended SIGNOFF FAIL, on timing,
+slew, clock-pin slew and shorts at its M6 edge pins, and on pending rows of
+checks that now pass, which are removed
+(`runs/kps_top_route.rst`). The lane figures come from commit `bc348ad`, the
+top figures from the commit that adds `runs/kps_top_route.rst`; each run
+record names its run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | placed WNS +83.8 ps lane, +32.6 ps top (ideal clocks, placement parasitics); lane whole sign-off run: setup +7.0 ps, hold +3.9 ps, every check passed except record (no runs/signoff.csv row yet); top after its clock tree -30.9 ps, FF hold -40.3 ps | `make place`, `make lane-route`, `make top-cts` |
+| clock, lane | 1.0 GHz at SS, 5% OCV, both modes | setup +7.0 ps, hold +3.9 ps, SIGNOFF PASS | `make lane-signoff` |
+| clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup -28.4 ps at SS (31 endpoints), hold -23.7 ps at FF (214 ingress port registers), -5.9 ps at TT | `make top-signoff` |
+| flat timing | both levels, extracted, SS setup, SS and FF hold | setup -28.4 ps (SS, func), hold +5.2 ps (SS), -20.6 ps (FF, func), -11.7 ps (FF, shift); paths across the levels +25.8 ps or more | `make flat-timing` |
+| insertion delay | 595 ps flat | 590.0 ps at SS (lane 2's latest flop) | `make flat-clock` |
+| skew | 100 ps flat, SRAM pins included | 74.4 ps at SS, 75.2 ps at TT | `make flat-clock` |
+| hold buffers | 10% of cell area, flat | 8.57% (lane 7.54%, top logic 12.09%) | `make hold-buffer-share` |
+| SLVT share | 25% of cells per level | 0% at both levels | `make slvt-share` |
+| IR drop | 3% (0.8% lane, 2.2% top) | lane 0.50%, top 1.09% with each lane loaded by its own 51.6 mW | `make lane-signoff`, `make top-signoff` |
+| power | | top 326.7 mW in the workload, 309.7 mW of it in the lanes (estimate: typical-only SRAM view) | `make top-signoff` |
 | sustained ingress | 3.94 GB/s per lane | 4.00 GB/s per lane | bench `+test=workload` |
-| cells | about 205,000, 6 to 8 lanes | 204,286 at `LANES` = 6 (lane 28,527, top logic 33,124); 267,988 at 8 | `make synth` |
+| cells | about 205,000, 6 to 8 lanes | 204,286 at `LANES` = 6 after synthesis | `make synth` |
 | lane outline | near square, 54% starting utilization | 110.592 x 111.78 um, 53.8% | `make check-targets` |
-| scan chains | at most 400 flops | lane 24 chains, longest 252; top 32 chains of about 386 | `make check-targets`, `make check-targets-top` |
-| uncertainty, port budgets | 30/8 ps; ingress 650 ps, egress 450 ps | in the SDC; `signoff --early` | `make ci-early` |
-| insertion delay, skew | 595 ps, 100 ps flat | lane tree 268.5 ps mean, 38.3 ps spread, SRAM pins 4 to 7 ps early; top lane pins 257.5 to 259.6 ps, top flops 513.6 to 574.0 ps (spread 60.4, budget 30); flat not measured, estimated worst sink 574 ps | `make lane-cts`, `make top-cts` |
-| hold buffers | 10% of cell area | not measured | |
-| SLVT share | 25% of cells per level | not measured | |
-| IR drop | 3% (0.8% lane, 2.2% top) | not measured | |
+| top outline | follows from the lane | 403.488 x 259.2 um | `make check-targets-top` |
 | channels between lanes | at most 12 um | 10.368 um | `make check-targets-top` |
-| mutants, coverage | 85% / 70%, 90% lines and branches | top 30/30 and 20/20, lane 29/30 and 19/20; coverage passes | `make ci` |
+| scan chains | at most 400 flops, shifted through | lane 24 chains of 251 or 252, top 32 of 386; all 176 shift clean | `make scan-shift` |
+| mutants, coverage | 85% / 70%, 90% lines and branches | top 30/30 and 20/20, lane 29/30 and 19/20; coverage passes at both levels (lane 100% lines and branches) | `make ci` |
+
+## RTL freeze
+
+The RTL is frozen at the commit that adds this section. The lane outline is
+fixed at 110.592 x 111.78 um from its 54% starting utilization, and the top
+outline that follows from it is 403.488 x 259.2 um. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification, the full-size RTL of both levels, the self-checking
-testbench (12 runs, all passing) with mutants and coverage in CI, the
-four-state reset simulation, constraints for both modes, synthesis, and
-placement of both levels on their designed floorplans with placed timing
-within the 1.0 GHz period. `LANES` is 6, the count nearest the planned cell
-total (`runs/first_synthesis.rst`).
+Closed: the specification, the full-size RTL of both levels, the
+self-checking testbench (12 runs, all passing) with mutants and coverage in
+CI, the four-state reset simulation, constraints for both modes, the lane
+through GDS and its SIGNOFF PASS, the top through detailed route and its
+assembled GDS, the scan shift simulation of every chain at both levels, and
+the flat insertion, skew, hold-buffer and SLVT checks.
 
-Open, each listed in `signoff/pending`: the lane's recorded figures (its
-whole sign-off run passed every other check: IR drop 0.50%, extracted clock
-spread 44.8 ps against the 40 ps budget, 7.5% hold buffers); the top's clock spread, hold at FF and routing (its global
-route did not converge through the 22 um spine); flat timing, IR drop, the
-scan shift simulation and the project's own flat checks. Known misses are
-listed below.
+Open, each in `signoff/pending` with its figure:
+
+- Top setup at SS (-28.4 ps) and slew (214 pins at SS): a select net in each
+  spine slice carries 23 loads on one `BUFx2`, and some clock-gate enables
+  cross the die. Repair on global-route parasitics crashed OpenROAD in twelve
+  of thirteen runs, so the routed top had only the repairs of its clock-tree
+  stage and of the one run that completed.
+- Top hold at FF (-23.7 ps, flat -20.6 ps) on the ingress port registers,
+  which sit some 60 ps after the flops' mean at FF, from which the input
+  budget counts. Delay cells for them were scripted twice (before routing and
+  on the routed database) and both runs crashed.
+- Clock-pin slew at TT on 27 framer flops (112 ps, limit 60 ps).
+- 16 router markers and two LVS shorts at the top's edge pins: pins on M6 at
+  the west and east edges lie on the core grid's M6 straps. The pins must
+  leave those tracks, which means a new floorplan and route of the top.
+- `make signoff` rebuilds both levels, but one full run from a clean checkout
+  has not been made; the top's route is that of the one completed global-route
+  run.
 
 ## Known misses and weaknesses
 
 - At `LANES` = 7, 4-byte keys reach 3.66 GB/s per lane, below the 3.94 GB/s
-  goal (`make bench-lanes`, run `test=rate`, which fails). One lane then takes
-  two chunks of every beat and holds its staging entries longer than the
-  four-cycle credit loop. `LANES` = 6 and 8 reach 4.0.
+  goal (`make bench-lanes`, run `test=rate`, which fails). `LANES` = 6 and 8
+  reach 4.0.
 - Both levels are over their cell estimates: the lane by 19%, the top logic
   about three times, mostly four-entry staging (`runs/first_synthesis.rst`).
 - Two lane mutants survive, and no input at the top pins can show them: the
-  hold value of `res_data` between words (read only with `res_valid`), and a
-  copy of slot 7's length that is never read for slot 7.
-- `rst_n` must arrive within 300 ps of the clock, since `out_valid` falls on
-  the first edge that samples it low and the egress register is on the east
-  edge (`runs/kps_top_reset_path.rst`).
-- The top's lane views are placement-stage estimates; the lane's SRAM model has
-  only a typical timing view.
+  hold value of `res_data` between words, and a copy of slot 7's length that
+  is never read for slot 7.
+- Three flops of the lane's sort network have their D input tied low
+  (`u_ring.u_sort.g_column[0].u_stage.q[40]`, `g_column[1]` `q[41]` and
+  `q[84]`), found by the scan shift trace.
+- The lane's extracted clock spread is 44.8 ps against its 40 ps budget, and
+  the top flops spread 58.8 ps against 30 ps (`doc/clock_budget.rst`).
+- The scan shift simulation is zero-delay and checks length and polarity, so
+  a reordering inside a chain would pass it.
+- The flat checks merge the top's and the lanes' parasitics at the lane pins,
+  which was tested only on the real top and a one-net case.
+- `rst_n` must arrive within 300 ps of the clock (`runs/kps_top_reset_path.rst`).
+- The SRAM model has only a typical timing view, so SRAM paths carry a 10%
+  derate and power and IR figures are estimates.
 
 ## Using it
 
@@ -74,10 +108,15 @@ listed below.
 | `make bench-lanes` | the bench at the other lane counts |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make synth`, `make place` | synthesis and placement of both levels |
+| `make lane-final`, `make lane-signoff` | the lane to GDS with its views, and its sign-off run |
+| `make top-final`, `make top-signoff` | the top to GDS with its views, and its sign-off run |
+| `make scan-shift`, `make flat-checks` | the project's own scan, flat timing, clock and share checks (`-fails` targets show each failing on a bad input) |
+| `make signoff` | all of the above in order, from a clean checkout (hours) |
 
 Tools: the `signoff` command of this machine (the project's sign-off),
-OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, Python 3 and
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout,
+Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7`.
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/clock_budget.rst`, `doc/design_review.rst`, `doc/integration.rst`. Run
