@@ -76,7 +76,9 @@ time. None of these is committed.
 Detailed route
 --------------
 
-``make top-route`` ran 2 h 49 min on six threads (21.4 GB). The first pass
+The detailed route (``flow/kps_top/droute.tcl``) ran 2 h 49 min on six
+threads (21.4 GB), in a scratch copy of the checkout on the same global-route
+database, and its database was copied into the build folder. The first pass
 left 16,897 markers, the eighth 27, and from the twelfth on 16 that 52 more
 iterations did not move. All 16 are on M6 at the west edge, where ingress
 pins on M6 lie on the core grid's M6 straps:

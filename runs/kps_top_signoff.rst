@@ -47,6 +47,52 @@ lines are from the run's output.
    N/A   faults       no [[fault]] is listed for this run
    OPEN  record       0 of 1 items passed, 0 s
 
+Second run
+----------
+
+A second whole run, with ``--record`` and the pending list cut to the
+misses, wrote the top's figures to ``runs/signoff.csv``. Its only failure
+was the pending row for record itself, now removed, so every check left
+open is listed in ``signoff/pending``.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  coverage     3 of 3 items passed, 62 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  macros       7 of 7 items passed, 77 s
+   PASS  bench        15 of 15 items passed, 78 s
+   PASS  crossings    3 of 3 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 93 s
+   PASS  parasitics   3 of 3 items passed, 149 s
+   OPEN  electrical   7 of 13 items passed, 149 s
+   OPEN  slack        25 of 30 items passed, 152 s
+   PASS  corners      11 of 11 items passed, 152 s
+   PASS  gatesim      24 of 24 items passed, 370 s
+   PASS  power        3 of 3 items passed, 388 s
+   PASS  exceptions   3 of 3 items passed, 503 s
+   OPEN  clocks       8 of 10 items passed, 504 s
+   PASS  constrained  19 of 19 items passed, 504 s
+   PASS  sdc          20 of 20 items passed, 507 s
+   PASS  ir           2 of 2 items passed, 544 s
+   PASS  rtl          7 of 7 items passed, 621 s
+   OPEN  lvs          6 of 7 items passed, 658 s
+   OPEN  routing      4 of 7 items passed, 667 s
+   PASS  mutants      2 of 2 items passed, 667 s
+   OPEN  drc          3 of 5 items passed, 1640 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL kps_top (not signed off): 23 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 The misses that stand:
 
 .. code-block:: text

@@ -13,9 +13,10 @@ chunk of every tied key.
 
 The design is not signed off. The lane is signed off (SIGNOFF PASS,
 `runs/kps_lane_signoff.rst`). The top is routed and streamed to GDS with the
-lanes merged in. Its whole sign-off run ended SIGNOFF FAIL, on timing,
-slew, clock-pin slew and shorts at its M6 edge pins, and on pending rows of
-checks that now pass, which are removed
+lanes merged in. Its second whole sign-off run passed 23 checks and left
+timing, slew, clock-pin slew and shorts at its M6 edge pins open, each in
+`signoff/pending`; its one failure was the pending row for the record that
+it wrote, now removed
 (`runs/kps_top_route.rst`). The lane figures come from commit `bc348ad`, the
 top figures from the commit that adds `runs/kps_top_route.rst`; each run
 record names its run.
