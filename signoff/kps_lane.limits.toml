@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze from the 54% starting utilization: 110.592 x 111.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 12362

@@ -37,3 +37,9 @@ output_ns = [0.0, 0.45]
 figure = "ingress_gbps_per_lane"
 value = "bench_ingress_gbps / bench_lanes"
 min = 3.94
+
+# Outline fixed at RTL freeze from the lane rows, channels of at most 12 um,
+# the spine and the ingress and egress columns: 403.488 x 259.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 104585
