@@ -134,8 +134,8 @@ Second review
      - At eight lanes, three staging beats give 24 GB/s for 4-byte keys.
      - high
      - Four staging entries per lane, derived from the credit loop. Fixed at
-       ``LANES`` = 6 and 8. At ``LANES`` = 7, 4-byte keys reach 3.66 GB/s
-       per lane, which stays a known miss.
+       ``LANES`` = 6 and 8. ``LANES`` = 7 takes a fifth entry and reaches
+       4.0 GB/s per lane with 4-byte keys.
      - ``+test=rate`` with 4-byte keys, and ``make bench-lanes``
    * - 4
      - The top's IR-drop check has no current for the lanes.

@@ -23,7 +23,10 @@ module kps_top #(
 
   localparam int LANE_CHAINS = 24;
   localparam int TOP_CHAINS = 32;
-  localparam int STAGE_DEPTH = 4;
+  // At seven lanes a beat of 4-byte keys gives one lane two chunks, and four
+  // entries then hold the ingress to 0.8 beats per cycle. A fifth entry lets
+  // each lane carry that extra chunk until the next stall.
+  localparam int STAGE_DEPTH = (LANES == 7) ? 5 : 4;
   localparam int ING_DEPTH = 8;
   localparam int RES_DEPTH = 4;
   localparam int SKID_DEPTH = 4;

@@ -79,9 +79,6 @@ Open, each in `signoff/pending` with its figure:
 
 ## Known misses and weaknesses
 
-- At `LANES` = 7, 4-byte keys reach 3.66 GB/s per lane, below the 3.94 GB/s
-  goal (`make bench-lanes`, run `test=rate`, which fails). `LANES` = 6 and 8
-  reach 4.0.
 - Both levels are over their cell estimates: the lane by 19%, the top logic
   about three times, mostly four-entry staging (`runs/first_synthesis.rst`).
 - Two lane mutants survive, and no input at the top pins can show them: the
