@@ -47,7 +47,8 @@ with one 64-byte key holds one lane for 16 cycles on that key, while the
 other lanes need one cycle per record.
 
 When a group closes, the framer pushes its record count into a descriptor
-FIFO of 16 groups to the collector in the east column. The collector reads
+FIFO of 16 entries to the collector in the east column. One entry can stand
+for two groups, when a beat closes one group and then another. The collector reads
 lanes 0 up to ``min(count, LANES) - 1`` in turn, adds the tag, and drives the
 egress register. Words therefore leave in tag order, also after a short group.
 
@@ -105,14 +106,15 @@ Each entry holds 297 bits: 256 bits of beat data, 4 bits per chunk for the
 and the close flag. Six lanes of four entries take 6 x 4 x 297 = 7,128 flops,
 the largest single item of the top logic.
 
-Seven lanes fall short of the rate with 4-byte keys. Every beat then carries
-two chunks for one of the lanes, and that lane holds its staging entries
-longer than the four-cycle credit loop. The ingress reaches only 3.66 GB/s
-per lane (``make bench-lanes``, run ``rate``), below the 3.94 GB/s required,
-while ``LANES`` = 6 and 8 reach 4.0 GB/s. A fifth staging entry would recover
-it, at 7 x 297 = 2,079 more flops at seven lanes. The design has six lanes,
-so we leave the depth at four and keep the shortfall at seven lanes on the
-list of known misses.
+Seven lanes need a fifth entry. With 4-byte keys every beat then carries two
+chunks for one of the lanes, and that lane holds its entry one cycle longer
+than the four-cycle credit loop allows. With four entries the ingress reached
+only 3.66 GB/s per lane (``make bench-lanes``, run ``rate``), below the
+3.94 GB/s required, because each such lane stalled the dealer four beats
+after the last stall. ``kps_top`` therefore sets ``STAGE_DEPTH`` to five at
+``LANES`` = 7, which costs 7 x 297 = 2,079 flops and gives 4.0 GB/s per lane.
+Six and eight lanes keep four entries, and their synthesized netlists are
+unchanged (``runs/lanes7.rst``).
 
 Sort lane
 ---------
@@ -137,9 +139,12 @@ beside it.
 
 The lane stops taking chunks when the target bank's write queue is full or
 when all 16 block indices are in use. No chunk is lost, because the serializer
-sends only on a credit. The second case is not reached from the top's pins
-alone. Under egress back-pressure the descriptor FIFO (16 groups) fills first
-and the framer stops dealing, before any lane has 16 blocks in use.
+sends only on a credit. Both cases can be reached from the top's pins. Under
+egress back-pressure a full descriptor FIFO holds back only the beat that
+closes a group, and the other beats of the open group are still dealt. Since
+one descriptor entry can stand for two groups, a lane can then fill all 16
+block indices with 11 descriptor entries queued, and it waits on its index
+count until the egress drains.
 
 Banks and addressing
 ~~~~~~~~~~~~~~~~~~~~

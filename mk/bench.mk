@@ -10,7 +10,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j
 
 # One run per entry; commas separate the plusargs of a run.
 BENCH_RUNS := test=workload test=rate test=lengths test=ties test=groups \
-              test=backpressure test=truncation \
+              test=backpressure test=indices test=truncation \
               test=reset,verilator+rand+reset+2,verilator+seed+7 test=cases \
               test=random,seed=1 test=random,seed=2 test=random,seed=3
 BENCH_LANES_RUNS := test=groups test=lengths test=cases test=random,seed=1 test=workload test=rate

@@ -258,6 +258,27 @@ module kps_tb;
     end
   end
 
+  // block indices in use per lane
+  // The count is open_pointer less return_pointer in the lane's ingest unit,
+  // and it reads 16 while indices_full is asserted.
+  localparam int INDEX_GOAL = 16;
+
+  int index_peak[LANES];
+  int index_full_cycles[LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_index_probe
+    logic [4:0] in_use;
+
+    assign in_use = dut.g_lane[lane].u_lane.u_ingest.open_pointer - dut.g_lane[lane].u_lane.u_ingest.return_pointer;
+
+    always @(negedge clk) begin
+      if (reset_seen && rst_n === 1'b1) begin
+        if (int'(in_use) > index_peak[lane]) index_peak[lane] = int'(in_use);
+        if (dut.g_lane[lane].u_lane.u_ingest.indices_full === 1'b1) index_full_cycles[lane]++;
+      end
+    end
+  end
+
   // test helpers
   task automatic send();
     if (stream.pending() != 0) fail("bench: chunks left outside a beat");
@@ -658,6 +679,82 @@ module kps_tb;
     drain();
   endtask
 
+  // every block index of a lane in use
+  // Each run begins with a two-chunk key and then has 4-byte or shorter keys,
+  // so its in_tlast beat carries the last record of a full group and seven
+  // records of the next, and pushes one double descriptor. With out_ready low
+  // the lanes then close two blocks per descriptor entry and run out of block
+  // indices while the descriptor FIFO still has room.
+  task automatic test_indices();
+    int runs;
+    int after;
+
+    runs = 24;
+    after = 7;
+    for (int round = 0; round < 2; round++) begin
+      int first_word;
+      int first_beat;
+      int beats;
+      int words;
+      int waited;
+      bit reached;
+
+      ready_policy = READY_NEVER;
+      hold_watchdog = 1'b1;
+      gap_percent = round == 0 ? 0 : 25;
+      foreach (index_peak[lane]) begin
+        index_peak[lane] = 0;
+        index_full_cycles[lane] = 0;
+      end
+      first_word = words_checked;
+      first_beat = beats_accepted;
+
+      stream.add_config(64, stream.next());
+      repeat (runs) begin
+        stream.add_record(stream.random_key(5 + stream.below(4)));
+        repeat (RECORDS - 1 + after) stream.add_record(stream.random_key(1 + stream.below(4)));
+        stream.end_run();
+      end
+      beats = stream.beats.size();
+      words = runs * (LANES + (after < LANES ? after : LANES));
+      send();
+
+      // hold the egress until a lane has every index in use, then a while longer
+      reached = 1'b0;
+      waited = 0;
+      while (!reached && waited < STALL_LIMIT) begin
+        @(posedge clk);
+        waited++;
+        foreach (index_peak[lane]) reached |= index_peak[lane] >= INDEX_GOAL;
+      end
+      wait_cycles(500);
+
+      $write("indices: round %0d, peak indices in use per lane", round);
+      foreach (index_peak[lane]) $write(" %0d", index_peak[lane]);
+      $write(", cycles with indices_full");
+      foreach (index_full_cycles[lane]) $write(" %0d", index_full_cycles[lane]);
+      $display("");
+      $display("indices: round %0d, %0d of %0d beats taken, %0d descriptor entries queued and %0d in the collector",
+               round, beats_accepted - first_beat, beats, dut.u_collector.descriptor_count, dut.u_collector.group_valid);
+      if (!reached) begin
+        fail($sformatf("no lane reached %0d block indices in use with out_ready low", INDEX_GOAL));
+        return;
+      end
+      if (in_tready !== 1'b0) fail("ingress still ready with a lane at 16 block indices and out_ready low");
+      if (beat_queue.size() == 0) fail("bench: every beat was taken before the lanes ran out of indices");
+
+      ready_policy = round == 0 ? READY_ALWAYS : READY_RANDOM;
+      ready_percent = 40;
+      hold_watchdog = 1'b0;
+      drain();
+
+      if (beats_accepted - first_beat != beats)
+        fail($sformatf("%0d of %0d beats taken", beats_accepted - first_beat, beats));
+      if (words_checked - first_word != words)
+        fail($sformatf("%0d words checked, %0d expected from %0d runs", words_checked - first_word, words, runs));
+    end
+  endtask
+
   // truncation at the key-length limit
   task automatic test_truncation();
     int limits[3] = '{1, 4, 64};
@@ -1012,6 +1109,7 @@ module kps_tb;
       "ties":         test_ties();
       "groups":       test_groups();
       "backpressure": test_backpressure();
+      "indices":      test_indices();
       "truncation":   test_truncation();
       "reset":        test_reset();
       "cases":        test_cases();
