@@ -1,16 +1,318 @@
 Montauban-KPS integration notes
 ===============================
 
-``kps_top`` is handed to chip integration as one hardened block, which
-contains six placed copies (``LANES`` = 6) of the hardened lane ``kps_lane``
-and 48 SRAMs. With six lanes the block takes up to 24 GB/s on its ingress.
-Its ports and their behaviour are given in *Montauban-KPS interfaces*, and its
-clocking in *Montauban-KPS clock budget*.
+``kps_top`` is handed to chip integration as one hardened block. The
+analytics accelerator carries four of them, one per query pipeline, and each
+takes its records from the pipeline's filter engine on its west edge and
+sends its permutation words to the merge unit on its east edge. The block
+contains six placed copies of the hardened lane ``kps_lane`` (``LANES`` = 6)
+and their 48 SRAMs. Its ports and their behaviour are given in
+*Montauban-KPS interfaces*, and its clocking in *Montauban-KPS clock budget*.
+
+The block is not signed off, and the misses that affect integration are
+listed under Open items. Unless a figure names another run, it comes from
+the top's second whole sign-off run (``make top-signoff``, run record *Top
+sign-off*, Second run) or from the views of the routed top
+(``make top-final``, run record *Top floorplan, global route and detailed
+route*). Each such figure will be measured again at the release run, and
+the pin positions are not final.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 403.488 x 259.2 um. Its abstract obstructs M1 to
+M9 over the whole outline, so chip routing must pass around it. Signals route
+on M2 to M7 inside the block, and M8 and M9 carry its power grid.
+
+All signal pins lie on the west or the east edge, at the die boundary, on
+M4 or M6. Only ``clk`` and ``rst_n`` are fixed by the floorplan script. The
+pin placer put the others where their loads are, so no bus is in bit order
+and the lanes' scan pins sit among the data pins. The table gives the span of
+each group (y from the south edge), and the abstract
+(``build/kps_top/views/kps_top.lef``) holds the exact positions, which
+integration must read from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers (pins)
+     - y span (um)
+   * - ``clk``
+     - west
+     - M4
+     - 129.612, fixed
+   * - ``rst_n``
+     - west
+     - M4
+     - 130.380, fixed
+   * - ``in_tdata[255:0]``
+     - west
+     - M4 (161), M6 (95)
+     - 20.556 to 194.960
+   * - ``in_tkeep[31:0]``
+     - west
+     - M4 (22), M6 (10)
+     - 152.748 to 196.368
+   * - ``in_tuser[8:0]``
+     - west
+     - M4
+     - 182.412 to 189.996
+   * - ``in_tlast``, ``in_tvalid``, ``in_tready``
+     - west
+     - M4, M6, M6
+     - 148.140, 143.376, 146.448
+   * - ``scan_en``
+     - west
+     - M4
+     - 210.540
+   * - ``scan_in[143:0]`` (lane chains)
+     - west
+     - M4 (72), M6 (72)
+     - 108.396 to 153.104
+   * - ``scan_in[175:144]`` (top chains)
+     - west
+     - M4
+     - 255.372 to 258.348
+   * - ``out_data[63:0]``
+     - east
+     - M4 (54), M6 (10)
+     - 10.572 to 154.284
+   * - ``out_valid``, ``out_ready``
+     - east
+     - M4
+     - 148.236, 149.772
+   * - ``scan_out[143:0]`` (lane chains)
+     - east
+     - M4 (72), M6 (72)
+     - 107.024 to 150.540
+   * - ``scan_out[175:144]`` (top chains)
+     - east
+     - M6
+     - 245.776 to 250.256
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - 19 straps each, full height
+
+The M4 pins are 0.084 x 0.024 um and the M6 pins 0.069 x 0.032 um, except
+``clk`` and ``rst_n`` (0.240 x 0.024 um). Some of the M6 pins lie on the
+block's M6 straps at both edges, which is an open DRC and LVS miss (Open
+items), so the M6 pins will move at the next floorplan of the top.
+
+Clock
+-----
+
+``clk`` runs at 1.0 GHz in the ``func`` mode and at 100 MHz in scan shift,
+and it enters at the middle of the west edge. The flat insertion delay to
+the latest flop or SRAM clock pin is 590.0 ps at SS, against the 595 ps
+limit, and the flat skew over all sinks is 74.4 ps at SS and 75.2 ps at TT,
+against 100 ps (``make flat-clock`` on the routed top).
+
+The port budgets do not count from the ``clk`` pin. They count from the mean
+clock arrival at the top's own registers, which is the reference of the SDC
+(the sign-off tool's ``at_mean_arrival``). The filter engine and the merge
+unit must therefore be clocked with a matched insertion delay, so that their
+port registers see the edge at about the arrivals in the table. Any mismatch comes off
+the port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival at the top's registers
+     - furthest port register from the mean
+     - reference pin in the sign-off run
+   * - SS
+     - 507.4 ps
+     - 22.2 ps
+     - ``g_lane[4].u_spine/g_entry[1].data[203]_reg/CLK``
+   * - TT
+     - 381.5 ps
+     - 24.1 ps
+     - ``g_lane[1].u_spine/g_entry[3].data[137]_reg/CLK``
+   * - FF
+     - 310.8 ps
+     - 25.7 ps
+     - ``g_lane[1].u_spine/g_entry[0].ends[3]_reg/CLK``
+
+``at_mean_arrival`` picks the register clock pin nearest the mean and gives
+it to each port delay as ``-reference_pin``. The sign-off run reads one
+corner a session, so it picked one pin for each corner. The hand-off SDC of
+each mode is written from the final database with the slow and fast corners
+loaded together, so it names one pin for both
+(``g_lane[2].u_spine/g_entry[3].data[128]_reg/CLK`` in the present
+hand-off) and needs no file from outside the repository. The pin can change
+with a rebuild.
+
+Port timing
+-----------
+
+All ports are timed with a ``BUFx2_ASAP7_75t_R`` driving each input,
+``clk`` included, and a 4 fF load on each output, with 30 ps of setup and
+8 ps of hold uncertainty and 5% derates. The port delays below are on the
+reference above. A minimum input delay of 0 means that the chip side must not
+change an input before that reference edge, and a minimum output delay of 0
+that the receiving register may need no hold time after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - max
+     - min
+   * - ``in_tdata``, ``in_tkeep``, ``in_tuser``, ``in_tlast``, ``in_tvalid`` (inputs)
+     - both
+     - 650 ps
+     - 0 ps
+   * - ``in_tready`` (output)
+     - both
+     - 650 ps
+     - 0 ps
+   * - ``out_ready`` (input)
+     - both
+     - 450 ps
+     - 0 ps
+   * - ``out_data``, ``out_valid`` (outputs)
+     - both
+     - 450 ps
+     - 0 ps
+   * - ``rst_n`` (input)
+     - both
+     - 300 ps
+     - 0 ps
+   * - ``scan_in`` (inputs), ``scan_out`` (outputs)
+     - ``shift``
+     - 2500 ps
+     - 0 ps
+
+The reserved bits ``out_data[31:29]`` are tied to 0, so the timing views
+have no arc for them. In ``func`` the scan ports keep only their hold checks, because ``scan_en``
+is low and no flop samples scan data. ``scan_en`` is held at a constant in
+each mode, so no path from it is timed, and the tester must treat it as a
+static signal.
+
+The ingress inputs miss hold today, by up to 23.7 ps at FF on 214 port
+registers and by up to 5.9 ps at TT on 10. Until that is repaired they meet
+hold only if they change at least 23.7 ps after the reference at FF. Setup
+misses by 28.4 ps at SS on 31 endpoints, the worst of them inside a spine
+slice (Open items).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, with a minimum length of one cycle.
+It is captured by plain registers with no synchronizer, so it must be driven
+from the chip's reset logic in step with ``clk``. Its 300 ps budget leaves
+670 ps inside the block, because ``out_valid`` falls on the first edge that
+samples ``rst_n`` low and the raw reset therefore crosses to the egress
+register on the east edge within the cycle (run record *Top placement: the
+raw reset to the egress register*). The ``rst_n`` pin sits 0.768 um above
+``clk``, and the chip should drive it from a register of its reset logic
+next to them.
+
+A reset drops every record and word that has not left. ``in_tready`` rises
+on the fourth edge that samples ``rst_n`` high, and the key-length limit and
+tag base are then back at 64 bytes and 0, so the filter engine must resend
+its configuration beat after each reset.
+
+Power
+-----
+
+The block's grid is a mesh of 1.6 um straps at a 21.6 um pitch, horizontal
+on M8 and vertical on M9, with VDD and VSS 2.4 um apart. Its supply pins are
+the 19 M9 straps of each net, over the full height, at x = 3.6 + 21.6k um for
+VDD and x = 1.2 + 21.6k um for VSS (k = 0 to 18). The chip grid feeds the
+block through these straps.
+
+The current below is the power of the testbench's sustained workload at TT
+divided by the 0.70 V supply. It is an estimate, because the kit gives the
+SRAM a typical view only and the activity comes from a simulation without
+cell delays, which leaves glitch power out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (TT, workload)
+     - current at 0.70 V
+   * - six lanes (51.6 mW each, 46.7 mW of it in the eight SRAMs)
+     - 309.7 mW
+     - 442 mA
+   * - top logic (6.0 mW of it in the clock)
+     - 17.0 mW
+     - 24 mA
+   * - block
+     - 326.7 mW
+     - 467 mA
+   * - four blocks
+     - 1.31 W
+     - 1.87 A
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The top's analysis loads each lane with the 51.6 mW of the
+lane's sign-off run, which is about 5.8 mW per SRAM, above the 3 mW per
+macro of the planning figure. Both analyses take the supply at the level's
+pins as ideal, so the drop in the chip grid up to the M9 straps is not part of
+these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - lane
+     - 0.8% (5.6 mV)
+     - 0.50% (3.52 mV)
+     - ``make lane-signoff`` (*Lane sign-off*)
+   * - top
+     - 2.2% (15.4 mV)
+     - VDD 1.09% (7.64 mV, over lane 5), VSS 1.05% (7.38 mV)
+     - ``make top-signoff``
+   * - block
+     - 3%
+     - 1.59% at most
+     - sum of the two
+
+Scan
+----
+
+``scan_en`` high selects scan shift at 100 MHz and opens every clock gate.
+There are 176 chains at ``LANES`` = 6, and each lane's chains stay chains of
+their own through the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops per chain
+   * - lane ``L``, 24 chains
+     - ``scan_in[24L+23:24L]``, ``scan_out[24L+23:24L]``
+     - 251 or 252
+   * - top logic, 32 chains
+     - ``scan_in[175:144]``, ``scan_out[175:144]``
+     - 386
+
+Every chain is within the 400-flop limit. The kit's scan flop has only a
+``QN`` output, so the data inverts at every flop, and the pattern generator
+must take each chain's inversion from the stitched netlist. The scan shift
+simulation (``make scan-shift``) shifted all 176 chains through the final
+netlists, 1,931 shift cycles at the top. It runs without delays and checks
+length and polarity, so an order change inside a chain would pass it. Its
+trace of the chains found three lane flops of the sort network with their D
+input tied low. In the RTL ``scan_out`` is tied low, and only the netlist
+carries the chains.
 
 Views
 -----
 
-The hand-off consists of these views, which make builds from a clean checkout.
+``make handoff`` collects the views of both levels in ``build/handoff/``,
+with a manifest of the files.
 
 .. list-table::
    :header-rows: 1
@@ -19,86 +321,65 @@ The hand-off consists of these views, which make builds from a clean checkout.
      - ``kps_lane``
      - ``kps_top``
    * - abstract (LEF)
-     - yes
-     - yes
+     - 110.592 x 111.78 um
+     - 403.488 x 259.2 um
    * - GDS
      - yes
      - assembled, with the lanes' GDS merged in
-   * - timing views (Liberty)
-     - SS, TT and FF
-     - SS, TT and FF
+   * - timing (Liberty)
+     - SS, TT, FF
+     - SS, TT, FF
    * - netlist (Verilog)
      - yes
-     - yes, with the lanes as instances
+     - yes, with the six lanes as ``kps_lane`` instances
    * - parasitics (SPEF)
-     - one, since the kit has one set of extraction rules
-     - one, the lanes' SPEF apart
+     - one file per corner
+     - one file per corner, the lanes' apart
    * - SDC
-     - ``func`` and ``shift`` modes
-     - ``func`` and ``shift`` modes
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
 
-Flat timing of the top with each lane's netlist and SPEF is the reference
-for every path that crosses a level.
+.. list-table::
+   :header-rows: 1
 
-Clock and port timing
----------------------
+   * - corner
+     - supply
+     - temperature
+   * - SS (setup and hold)
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF (hold)
+     - 0.77 V
+     - 0 C
 
-``clk`` enters at the middle of the west edge, beside the ingress pins. The
-insertion delay from that pin to every flop and SRAM clock pin is at most
-595 ps, flat, to match the neighbouring engines, and the skew over all sinks
-is at most 100 ps.
+The timing views are written from the routed and extracted layout in the
+``func`` mode, with the clock tree propagated and without driving cells, so
+their arcs include the insertion delay. The kit has one set of extraction
+rules, so the three SPEF files of a level hold one extraction under three
+names (93.55 pF of wire at SS, TT and FF in the top's sign-off run). The kit
+gives ``fakeram7_256x32`` as an abstract only, and the SRAMs are empty cells
+in both GDS files. The manifest (``build/handoff/manifest.csv``) records for
+each file its size, checksum, commit and the run that made it. Flat timing
+of the top with each lane's netlist and SPEF is the reference for all paths
+that cross a level.
 
-The port budgets (650 ps for ``in_*`` and 450 ps for ``out_*``, input and
-output alike) count from the mean clock arrival at the port registers, and
-not from the clock pin. This holds only if the upstream filter engine and the
-merge unit are clocked with a matched insertion delay, so that their
-registers see the clock edge at about the same time as ours. The SDC gives
-the reference through the sign-off tool's ``at_mean_arrival``.
+Open items
+----------
 
-``rst_n`` has an input delay of 300 ps on the same reference, because it must
-cross the block to the egress register on the east edge within the cycle.
-The chip should drive it from a register of its reset logic beside the clock
-pin.
+All but the last stand in the sign-off pending list with their figures.
 
-Reset
------
-
-``rst_n`` is synchronous and active low, with a minimum length of one cycle.
-``in_tready`` and ``out_valid`` go low on the first edge that samples it low.
-A reset drops every record, block and word that has not left, and a transfer
-on that first edge is lost (an ingress beat is discarded, an egress word counts
-as taken). After release the key-length limit is 64 bytes and the tag base 0,
-so the upstream engine must resend its configuration beat. The timing of
-release is given in *Montauban-KPS interfaces*, Reset.
-
-Scan
-----
-
-``scan_en`` high selects scan shift at 100 MHz. It also opens every clock
-gate, so the whole design shifts. Each lane brings its own 24 chains and the
-top logic 32, which gives 176 chains at ``LANES`` = 6, each of at most 400
-flops. The kit's scan flop has only a ``QN`` output, so the data inverts at
-every flop, and the pattern generator must take each chain's inversion from
-the stitched netlist. In the RTL ``scan_out`` is tied low.
-
-Power
------
-
-The block's grid uses M8 and M9, and its signals stay on M2 to M7. The static
-IR-drop limit of 3% per rail is shared as 0.8% inside a lane and 2.2% at the
-top, with 3 mW for each SRAM macro. Each lane draws 24 mW for its eight SRAMs
-plus its logic and clock power under the sustained workload, and all of it
-passes through the top's grid.
-
-Not yet delivered
------------------
-
-Nothing is routed yet, so none of the views above exists. The lane's clock
-tree is built and its insertion delay measured (*Montauban-KPS clock budget*,
-Measured), and no other timing, power or IR figure has been measured. The
-lane outline is fixed at RTL freeze. The top's IR-drop check with the lanes'
-current is still open.
-
-The block is delivered with six lanes. A rebuild at ``LANES`` = 7 would miss
-the ingress rate with 4-byte keys (*Montauban-KPS specification*, Staging
-depth), while eight lanes meet it.
+- Setup at SS misses by 28.4 ps on 31 endpoints: select nets in the spine
+  slices carry 23 loads on one ``BUFx2``, and some clock-gate enables cross
+  the die. At SS 214 pins are over the 320 ps slew limit.
+- Hold on the ingress inputs misses by 23.7 ps at FF and 5.9 ps at TT (Port
+  timing). Flat timing gives -20.6 ps at FF in ``func`` and -11.7 ps in
+  ``shift`` (``make flat-timing``).
+- Clock-pin slew at TT is 112 ps on 27 framer flops, against 60 ps.
+- M6 pins at the west and east edges lie on the core grid's M6 straps, which
+  gives 16 router markers, 21 DRC markers and 2 LVS shorts (VDD and VSS to
+  edge pins). The fix is a new floorplan and route of the top, so the pin
+  map above will change.
+- One ``make signoff`` run from a clean checkout has not been made.
