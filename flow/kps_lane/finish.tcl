@@ -32,8 +32,6 @@ foreach corner {slow fast} {
   }
 }
 load_stage route
-set ::clock_tree_built 1
-read_constraints
 
 # Database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
@@ -60,9 +58,17 @@ close $rc_file
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
 
 # Final report
+# Each corner reads the SPEF itself, because read once it leaves the fast
+# corner with the slow corner's reduced networks and FF hold reads 12 ps
+# worse than in sign-off. The SDC follows the SPEF, so that the port budgets
+# count from the register nearest the mean on extracted wires.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+set ::clock_tree_built 1
+read_constraints
 report_stage final
 set channel [open $build_dir/final.rpt a]
 foreach corner {slow fast} {
