@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: bench bench-lanes cases synth place signoff ci"
+	@echo "targets: bench bench-lanes cases synth place signoff handoff ci"
 
 include $(wildcard mk/*.mk)
 

@@ -11,12 +11,13 @@ TOP_BACKEND_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/kps_top
 TOP_BACKEND_LANE_VIEWS := build/kps_lane/kps_lane.lef build/kps_lane/kps_lane_slow.lib \
   build/kps_lane/kps_lane_fast.lib
 
-.PHONY: top-backend-force top-cts top-groute top-route top-final top-views top-gds top-signoff
+.PHONY: top-backend-force top-cts top-groute top-route top-eco top-final top-views top-gds top-signoff
 top-backend-force:
 
 top-cts: $(TOP_BACKEND)/cts.odb
 top-groute: $(TOP_BACKEND)/groute.odb
 top-route: $(TOP_BACKEND)/route.odb
+top-eco: $(TOP_BACKEND)/eco.odb
 top-final: $(TOP_BACKEND)/final.odb $(TOP_BACKEND)/final.gds top-views
 top-views: $(TOP_BACKEND)/views/kps_top_SS.lib $(TOP_BACKEND)/views/kps_top_TT.lib \
   $(TOP_BACKEND)/views/kps_top_FF.lib
@@ -54,9 +55,27 @@ $(TOP_BACKEND)/route.odb: $(TOP_BACKEND)/route.inputs
 	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/route.log \
 	  flow/kps_top/droute.tcl
 
+# Timing ECO on the routed layout, from parasitics extracted in a session
+# of their own
+$(TOP_BACKEND)/route_spef.inputs: top-backend-force $(TOP_BACKEND)/route.odb \
+  flow/kps_top/eco_parasitics.tcl flow/kps_top/extract.tcl $(TOP_BACKEND_SETUP)
+	$(top_backend_stamp)
+
+$(TOP_BACKEND)/route.spef: $(TOP_BACKEND)/route_spef.inputs
+	DESIGN=kps_top /usr/bin/time -f "%e s, %M kB" -o $(TOP_BACKEND)/route_spef.time \
+	  $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/route_spef.log flow/kps_top/eco_parasitics.tcl
+
+$(TOP_BACKEND)/eco.inputs: top-backend-force $(TOP_BACKEND)/route.odb $(TOP_BACKEND)/route.spef \
+  flow/kps_top/eco.tcl $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
+	$(top_backend_stamp)
+
+$(TOP_BACKEND)/eco.odb: $(TOP_BACKEND)/eco.inputs
+	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/eco.log \
+	  flow/kps_top/eco.tcl
+
 # Final database, netlist and SPEF
-$(TOP_BACKEND)/final.inputs: top-backend-force $(TOP_BACKEND)/route.odb flow/kps_top/finish.tcl \
-  $(TOP_BACKEND_SETUP)
+$(TOP_BACKEND)/final.inputs: top-backend-force $(TOP_BACKEND)/eco.odb flow/kps_top/finish.tcl \
+  flow/kps_top/extract.tcl $(TOP_BACKEND_SETUP)
 	$(top_backend_stamp)
 
 $(TOP_BACKEND)/final.odb: $(TOP_BACKEND)/final.inputs

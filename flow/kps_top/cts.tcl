@@ -86,6 +86,9 @@ proc microns {value} {
 
 # A buffer in front of the given input pins, placed at x, y in um. It
 # returns the new buffer's input, since insert_buffer numbers the name.
+# Chains are laid out along a row at chain_pitch, because legalizing a pile
+# of them at one spot spread them with wires, 11 ps later at SS.
+set chain_pitch 0.54
 proc add_clock_delay {pins x y name} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] -location [list $x $y] \
     -buffer_name $name
@@ -104,6 +107,44 @@ proc add_clock_delay {pins x y name} {
 foreach lane $lanes {
   [$lane findITerm clk] disconnect
 }
+
+# Ingress port registers
+# Their input budgets count from the register nearest the mean arrival,
+# with the 5% derates on both clock paths and no common path to credit, so
+# at the mean they would need some 30 ps of delay cells on every D pin at
+# FF. They leave the net too and get a tree of their own, padded to sit
+# port_lead ahead of the mean at FF. Its chain of small buffers slows more
+# at SS than the tree does, which puts them near the mean there.
+set port_lead 25.0
+set port_flops {}
+set port_nets {}
+foreach port [$block getBTerms] {
+  if {[string match in_t* [$port getName]]} {
+    lappend port_nets [$port getNet]
+  }
+}
+for {set level 0} {$level < 4 && [llength $port_nets]} {incr level} {
+  set next_nets {}
+  foreach net $port_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] eq $port_net} {
+          $clock_pin disconnect
+          lappend port_flops $inst
+        }
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend next_nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set port_nets $next_nets
+}
+puts "ingress port registers: [llength $port_flops]"
 
 # Clock gates at their registers
 # The framer's and the dealer's gates each clock some 300 flops in the west
@@ -151,7 +192,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set clone [odb::dbInst_create $block [$inst getMaster] clock_gate_clone_$clone_count]
-    set net [odb::dbNet_create $block clock_gate_clone_$clone_count]
+    set net [odb::dbNet_create $block clock_gate_clone_${clone_count}_clk]
     $net setSigType CLOCK
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -173,6 +214,82 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
   -root_buf BUFx12f_ASAP7_75t_L -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Long leaves
+# A few leaves, mostly under the cloned gates, spread their registers over
+# 30 to 60 um and gave up to 112 ps of slew at the clock pins, against 60 ps
+# at TT. Their driver is cloned, so each half of the registers has its own
+# buffer at its centre and no level is added. Smaller clusters in the tree
+# builder made the whole tree 40 ps slower. Every other leaf buffer moves to
+# the centre of its registers, with the dummy load that the tree builder may
+# hang on it: some were left up to 101 um away, which put 69 ps of wire at
+# SS on a spine slice's leaf.
+set leaf_clones 0
+set leaf_moves 0
+foreach net [$block getNets] {
+  set driver NULL
+  set loads {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] < 4
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] ne "CLK"
+        || ![regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      break
+    }
+    lappend xs [[$iterm getBBox] xMin]
+    lappend ys [[$iterm getBBox] yMin]
+  }
+  if {[llength $xs] != [llength $loads]} {
+    continue
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  foreach dummy $dummies {
+    $dummy setLocation {*}[centre_of $loads]
+  }
+  if {$width + $height <= 30 * $dbu} {
+    [$driver getInst] setLocation {*}[centre_of $loads]
+    incr leaf_moves
+    continue
+  }
+  set axis [expr {$width > $height ? 0 : 1}]
+  set ordered [lsort -integer -index 0 [lmap iterm $loads {
+    list [lindex [centre_of [list $iterm]] $axis] $iterm
+  }]]
+  set half [expr {[llength $ordered] / 2}]
+  set first [lmap item [lrange $ordered 0 $half-1] {lindex $item 1}]
+  set second [lmap item [lrange $ordered $half end] {lindex $item 1}]
+  set buffer [$driver getInst]
+  set clone [odb::dbInst_create $block [$buffer getMaster] clock_leaf_clone_$leaf_clones]
+  set clone_net [odb::dbNet_create $block clock_leaf_clone_${leaf_clones}_clk]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$buffer findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $buffer setLocation {*}[centre_of $first]
+  $clone setLocation {*}[centre_of $second]
+  $clone setPlacementStatus PLACED
+  incr leaf_clones
+}
+puts "clock leaves: $leaf_clones split, $leaf_moves centred"
+detailed_placement
+
 # Root next to the clock pin
 set pin_box [$clock_port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -184,9 +301,12 @@ foreach iterm [$port_net getITerms] {
 }
 
 # Early branches
-# A gate whose registers' mean lies more than 12 ps before the flops' mean
-# gets a buffer in front of its clock pin. Late branches are left alone,
-# because only delay can be added.
+# Each gate and each leaf buffer of the ungated tree is a branch. A branch
+# whose registers' mean lies more than 12 ps before the flops' mean gets a
+# buffer in front of its clock pin. Late branches are left alone: moving
+# the leaves of the ungated tree that came out more than 20 ps late one
+# level up loaded the nets above them and made the latest register 5 ps
+# later.
 proc gate_above {iterm} {
   for {set level 0} {$level < 20} {incr level} {
     set driver ""
@@ -209,6 +329,15 @@ proc gate_above {iterm} {
   return ""
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set arrivals [flop_arrivals slow]
@@ -217,45 +346,29 @@ for {set round 0} {$round < 3} {incr round} {
   dict for {iterm arrival} $arrivals {
     set gate [gate_above $iterm]
     if {$gate ne ""} {
-      dict lappend branches [$gate getName] $arrival
+      dict lappend branches [$gate getName]/CLK $arrival
+    } elseif {[driver_of [$iterm getNet]] ne ""} {
+      dict lappend branches [[driver_of [$iterm getNet]] getName]/A $arrival
     }
   }
   set padded 0
-  dict for {name values} $branches {
+  dict for {pin values} $branches {
+    set name [file dirname $pin]
+    set inst [$block findInst $name]
     if {[mean $values] < $all_mean - 12.0} {
-      set location [[$block findInst $name] getLocation]
-      add_clock_delay $name/CLK [microns [lindex $location 0]] [microns [lindex $location 1]] \
-        clock_gate_delay_${round}_$padded
+      set location [$inst getLocation]
+      add_clock_delay $pin [microns [lindex $location 0]] [microns [lindex $location 1]] \
+        clock_branch_delay_${round}_$padded
       incr padded
     }
   }
-  puts [format "clock balance: flops' mean %.1f ps, %d early gates padded" $all_mean $padded]
+
+  puts [format "clock balance: flops' mean %.1f ps, %d early branches padded" $all_mean $padded]
   detailed_placement
   if {!$padded} {
     break
   }
 }
-
-# Flop delay
-# Should the flops' tree come out early, it waits at the root for the
-# lanes' two trees in series. One buffer is measured first, and the rest of
-# the chain is sized from it.
-set flop_target 530.0
-set delay_x [expr {[microns $pin_x] + 4.0}]
-set delay_y [expr {[microns $pin_y] + 1.0}]
-set before [flop_mean slow]
-set step 20.0
-if {$before < $flop_target - 10.0} {
-  set tree_input [add_clock_delay $tree_roots $delay_x $delay_y flop_clock_delay_0]
-  set after [flop_mean slow]
-  set step [expr {$after - $before}]
-  set count [expr {max(0, int(round(($flop_target - $after) / $step)))}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set tree_input [add_clock_delay $tree_input $delay_x $delay_y flop_clock_delay_$index]
-  }
-  detailed_placement
-}
-puts [format "clock balance: flops' mean %.1f ps" [flop_mean slow]]
 
 # Lane trunk
 # A root beside the clock pin, one repeater halfway along the spine, a
@@ -275,10 +388,12 @@ foreach lane $lanes {
 }
 set spine_y [expr {$spine_y / [llength $lanes]}]
 
+# Each buffer drives a net of its own name with _clk appended, since a SPEF
+# reader takes a net named as an instance for that instance's pin.
 proc place_buffer {name master x y} {
   global db block
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation $x $y
@@ -291,12 +406,12 @@ set lane_root [place_buffer lane_clock_root BUFx12f_ASAP7_75t_L [expr {$pin_x + 
 set repeater [place_buffer lane_clock_repeater BUFx12f_ASAP7_75t_L \
   [expr {($pin_x + $middle_x) / 2}] $spine_y]
 set centre [place_buffer lane_clock_centre BUFx12f_ASAP7_75t_L $middle_x $spine_y]
-[$repeater findITerm A] connect [$block findNet lane_clock_root]
-[$centre findITerm A] connect [$block findNet lane_clock_repeater]
+[$repeater findITerm A] connect [$block findNet lane_clock_root_clk]
+[$centre findITerm A] connect [$block findNet lane_clock_repeater_clk]
 set column_buffers {}
 foreach x $column_xs {
   set column [place_buffer lane_clock_column_[lsearch $column_xs $x] BUFx8_ASAP7_75t_L $x $spine_y]
-  [$column findITerm A] connect [$block findNet lane_clock_centre]
+  [$column findITerm A] connect [$block findNet lane_clock_centre_clk]
   foreach lane [dict get $lane_columns $x] {
     [$lane findITerm clk] connect [[$column findITerm Y] getNet]
   }
@@ -330,22 +445,120 @@ for {set round 0} {$round < 4} {incr round} {
   detailed_placement
 }
 
+# Flop delay
+# Whichever comes out earlier, the flops' tree or the lanes' two trees in
+# series, waits at its root for the other. One buffer is measured first,
+# and the rest of the chain is sized from it.
+set flop_natural [flop_mean slow]
+set lane_natural [expr {[mean [lane_arrivals slow]] + [dict get $lane_latency slow]}]
+set flop_target [expr {max($flop_natural, $lane_natural)}]
+puts [format "clock balance: flops' mean %.1f ps, lanes' %.1f ps" $flop_natural $lane_natural]
+set delay_x [expr {[microns $pin_x] + 4.0}]
+set delay_y [expr {[microns $pin_y] + 1.0}]
+set before $flop_natural
+set step 20.0
+if {$before < $flop_target - 10.0} {
+  set tree_input [add_clock_delay $tree_roots $delay_x $delay_y flop_clock_delay_0]
+  set after [flop_mean slow]
+  set step [expr {$after - $before}]
+  set count [expr {max(0, int(round(($flop_target - $after) / $step)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set tree_input [add_clock_delay $tree_input [expr {$delay_x + $index * $chain_pitch}] $delay_y \
+      flop_clock_delay_$index]
+  }
+  detailed_placement
+}
+puts [format "clock balance: flops' mean %.1f ps" [flop_mean slow]]
+
 # Lane delay
-# Buffers go in front of the lane root until the mean arrival at the lane
-# pins is within half a buffer of its target.
+# Buffers go in front of the lane root while one more stays within 5 ps of
+# the target. With the lane pins at 270 ps the flat insertion delay was
+# 590 ps against its limit of 595, so the lanes may come out early but never
+# late. Each count is judged after legalization, which moved the chain by up
+# to 10 ps, and the first buffer is taken to add 27 ps as it did at SS.
 set lane_target [expr {$flop_target - [dict get $lane_latency slow]}]
 set lane_input lane_clock_root/A
+set lane_step 27.0
 set lane_x [expr {[microns $pin_x] + 4.0}]
 set lane_y [expr {[microns $pin_y] + 4.0}]
 for {set round 0} {$round < 30} {incr round} {
+  detailed_placement
   set lane_mean [mean [lane_arrivals slow]]
   puts [format "clock balance: lane pins' mean %.1f ps" $lane_mean]
-  if {$lane_mean >= $lane_target - 0.5 * $step} {
+  if {$round > 0} {
+    set lane_step [expr {$lane_mean - $lane_before}]
+  }
+  if {$lane_mean + $lane_step > $lane_target + 5.0} {
     break
   }
-  set lane_input [add_clock_delay $lane_input $lane_x $lane_y lane_clock_delay_$round]
+  set lane_before $lane_mean
+  set lane_input [add_clock_delay $lane_input [expr {$lane_x + $round * $chain_pitch}] $lane_y \
+    lane_clock_delay_$round]
 }
 detailed_placement
+
+# Ingress port tree
+# Leaves of at most 24 registers in order along the west column, a branch
+# buffer for each half and a root beside the clock pin.
+proc lower_flop {first second} {
+  return [expr {[lindex [$first getLocation] 1] - [lindex [$second getLocation] 1]}]
+}
+set port_flops [lsort -command lower_flop $port_flops]
+set port_root [place_buffer port_clock_root BUFx12f_ASAP7_75t_L [expr {$pin_x + 3 * $dbu}] \
+  [expr {$pin_y - 6 * $dbu}]]
+set half [expr {([llength $port_flops] + 1) / 2}]
+set leaf_count 0
+foreach side {0 1} flops [list [lrange $port_flops 0 $half-1] [lrange $port_flops $half end]] {
+  set clock_pins [lmap flop $flops {$flop findITerm CLK}]
+  set branch [place_buffer port_clock_branch_$side BUFx12f_ASAP7_75t_L {*}[centre_of $clock_pins]]
+  [$branch findITerm A] connect [[$port_root findITerm Y] getNet]
+  for {set first 0} {$first < [llength $flops]} {incr first 24} {
+    set leaf_pins [lrange $clock_pins $first [expr {$first + 23}]]
+    set leaf [place_buffer port_clock_leaf_$leaf_count BUFx8_ASAP7_75t_L {*}[centre_of $leaf_pins]]
+    [$leaf findITerm A] connect [[$branch findITerm Y] getNet]
+    foreach clock_pin $leaf_pins {
+      $clock_pin connect [[$leaf findITerm Y] getNet]
+    }
+    incr leaf_count
+  }
+}
+[$port_root findITerm A] connect $port_net
+detailed_placement
+
+# Port tree delay
+# One buffer is measured at FF and the chain is sized from it, then
+# trimmed to within half a buffer of the target.
+proc port_offset {corner} {
+  global port_flops
+  estimate_parasitics -placement
+  set arrivals [flop_arrivals $corner]
+  set ports [lmap flop $port_flops {dict get $arrivals [$flop findITerm CLK]}]
+  return [expr {[mean $ports] - [mean [dict values $arrivals]]}]
+}
+
+set port_x [expr {[microns $pin_x] + 4.0}]
+set port_y [expr {[microns $pin_y] - 4.0}]
+set before [port_offset fast]
+set port_input [add_clock_delay port_clock_root/A $port_x $port_y port_clock_delay_0]
+set after [port_offset fast]
+set port_step [expr {$after - $before}]
+set count [expr {max(0, int(round((-$port_lead - $after) / $port_step)))}]
+for {set index 1} {$index <= $count} {incr index} {
+  set port_input [add_clock_delay $port_input [expr {$port_x + $index * $chain_pitch}] $port_y \
+    port_clock_delay_$index]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set offset [port_offset fast]
+  puts [format "clock balance: ingress port registers %.1f ps from the mean at FF" $offset]
+  if {$offset >= -$port_lead - 0.5 * $port_step} {
+    break
+  }
+  incr index
+  set port_input [add_clock_delay $port_input [expr {$port_x + $index * $chain_pitch}] $port_y \
+    port_clock_delay_$index]
+}
+detailed_placement
+puts [format "clock balance: ingress port registers %.1f ps from the mean at SS" [port_offset slow]]
 
 # Clock report
 # The flat figure at a lane adds the lane's own mean latency to its pin.
@@ -362,6 +575,8 @@ proc report_clock_arrivals {file_name corner} {
   }
   lappend lines [format "%s lane pins: mean %.1f spread %.1f ps" $corner [mean $pins] \
     [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+  lappend lines [format "%s ingress port registers: %.1f ps from the flops' mean" $corner \
+    [port_offset $corner]]
   set channel [open $file_name a]
   foreach line $lines {
     puts $line

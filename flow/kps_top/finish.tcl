@@ -31,22 +31,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $file
   }
 }
-load_stage route
-
-# Net names
-# The clock trunk's buffers and the cloned clock gates drive nets of their
-# own name. A SPEF reader takes such a name for the instance's pin and drops
-# the net's parasitics, so these nets are renamed.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-  }
-}
-
-set ::clock_tree_built 1
-read_constraints
+load_stage eco
 
 # Database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
@@ -56,24 +41,15 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
 write_abstract_lef -bloat_occupied_layers $view_dir/kps_top.lef
 
 # Parasitics
-# The kit's technology LEF gives no resistance, so the extractor takes the
-# platform's estimates per um of each layer's minimum width and per cut.
-set tech [ord::get_db_tech]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set rc_file [open $platform_dir/setRC.tcl]
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+)} $line -> name resistance]} {
-    set layer [$tech findLayer $name]
-    $layer setResistance [expr {$resistance * 1000 * [$layer getWidth] / double($dbu)}]
-  } elseif {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> name resistance]} {
-    [$tech findLayer $name] setResistance [expr {$resistance * 1000}]
-  }
+# Each corner reads the SPEF for itself, and the SDC follows, as in the
+# timing ECO.
+set spef_file $build_dir/final.spef
+source $flow_dir/kps_top/extract.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
 }
-close $rc_file
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_constraints
 
 # Final report
 report_stage final

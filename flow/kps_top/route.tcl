@@ -14,9 +14,14 @@ foreach corner {slow fast} {
   }
 }
 load_stage cts
+
+# The port budgets count from the register nearest the mean arrival, so the
+# SDC is read on estimated wires. Read on bare pins, it took a register
+# 13 ps off the routed mean at FF.
+set_parasitic_estimates
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
-set_parasitic_estimates
 set_propagated_clock [all_clocks]
 dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -60,7 +65,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 20 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement

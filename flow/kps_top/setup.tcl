@@ -14,7 +14,9 @@ set lane_channel 10.0
 set spine_utilization 0.32
 set column_utilization 0.50
 set column_min_width 15.0
-set ingress_pin_layers {M4 M6}
+# Edge pins stay on M4. On M6 they lay on the grid's straps, which run
+# out to both edges, and shorted to VDD and VSS in the router.
+set ingress_pin_layers {M4}
 
 # Units by instance name: each lane's spine slice, and the east column.
 # The rest of the top logic belongs to the west column.
