@@ -6,7 +6,8 @@ BENCH_RTL := $(BENCH_PACKAGES) rtl/kps_clock_gate.sv rtl/kps_sram.sv rtl/kps_fif
              $(filter-out $(BENCH_PACKAGES),$(sort $(wildcard rtl/kps_lane*.sv) $(wildcard rtl/kps_top*.sv)))
 BENCH_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv
 BENCH_TB := tb/kps_tb_stream.sv tb/kps_tb_model.sv tb/kps_tb.sv
-BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module kps_tb
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module kps_tb \
+  +define+KPS_BENCH_PROBES
 
 # One run per entry; commas separate the plusargs of a run.
 BENCH_RUNS := test=workload test=rate test=lengths test=ties test=groups \

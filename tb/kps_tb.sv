@@ -260,12 +260,16 @@ module kps_tb;
 
   // block indices in use per lane
   // The count is open_pointer less return_pointer in the lane's ingest unit,
-  // and it reads 16 while indices_full is asserted.
+  // and it reads 16 while indices_full is asserted. The probes name RTL
+  // hierarchy, so they are built only with KPS_BENCH_PROBES, which the
+  // project's own bench defines. Builds of netlists and mutants leave them
+  // out, and +test=indices then fails.
   localparam int INDEX_GOAL = 16;
 
   int index_peak[LANES];
   int index_full_cycles[LANES];
 
+`ifdef KPS_BENCH_PROBES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_index_probe
     logic [4:0] in_use;
 
@@ -278,6 +282,7 @@ module kps_tb;
       end
     end
   end
+`endif
 
   // test helpers
   task automatic send();
@@ -699,6 +704,10 @@ module kps_tb;
       int waited;
       bit reached;
 
+`ifndef KPS_BENCH_PROBES
+      fail("indices: the bench was built without KPS_BENCH_PROBES, so the block indices can't be read");
+      return;
+`endif
       ready_policy = READY_NEVER;
       hold_watchdog = 1'b1;
       gap_percent = round == 0 ? 0 : 25;
@@ -734,8 +743,10 @@ module kps_tb;
       $write(", cycles with indices_full");
       foreach (index_full_cycles[lane]) $write(" %0d", index_full_cycles[lane]);
       $display("");
+`ifdef KPS_BENCH_PROBES
       $display("indices: round %0d, %0d of %0d beats taken, %0d descriptor entries queued and %0d in the collector",
                round, beats_accepted - first_beat, beats, dut.u_collector.descriptor_count, dut.u_collector.group_valid);
+`endif
       if (!reached) begin
         fail($sformatf("no lane reached %0d block indices in use with out_ready low", INDEX_GOAL));
         return;
