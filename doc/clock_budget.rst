@@ -15,20 +15,30 @@ Segments
 ======================================================== ====== ==============================
 segment                                                  target spread
 ======================================================== ====== ==============================
-lane clock pin to lane flops and SRAM clock pins         280 ps 40 ps, SRAM pins never after
+lane clock pin to lane flops and SRAM clock pins         280 ps 45 ps, SRAM pins never after
                                                                 the flops' mean
 top clock pin to each lane clock pin, all six            250 ps 15 ps
-top clock pin to top flops                               530 ps 30 ps
+top clock pin to top flops                               530 ps 60 ps
 flat, top clock pin to every sink                        530 ps 100 ps limit
 ======================================================== ====== ==============================
 
-The lane sinks arrive between 250 - 7.5 + 280 - 20 = 502.5 ps and
-250 + 7.5 + 280 + 20 = 557.5 ps, and the top flops between 515 and 545 ps.
-The SRAM pins lie between the lane's mean less 20 ps and the mean, inside the
-lane range. The flat spread is then about 55 ps against the 100 ps limit, and
-the worst sink about 560 ps against the 595 ps insertion limit. The 35 ps left
-is what the lane tree may measure above 280 ps before the top segment must
-shrink to keep the flat figures.
+The lane and top-flop spreads were first planned at 40 ps and 30 ps. The
+routed lane came in at 44.8 ps and was signed off with that spread, so its
+budget is 45 ps. The top flops cannot be brought within 30 ps once the tree is
+built, because the gated and ungated branches scale differently between the
+corners and only delay can be added to an early branch. With the leaf buffers
+at their registers they spread about 60 ps at SS and FF, and that is the
+budget now. The flat skew stays well inside its 100 ps limit, and the cost is
+hold buffers in the top logic, which the flat hold-buffer share counts.
+
+The lane sinks arrive between 250 - 7.5 + 280 - 22.5 = 500 ps and
+250 + 7.5 + 280 + 22.5 = 560 ps, and the top flops between 500 and 560 ps.
+The SRAM pins lie between the lane's mean less 22.5 ps and the mean, inside
+the lane range. The flat spread is then about 60 ps against the 100 ps limit,
+and the worst sink about 560 ps against the 595 ps insertion limit. The
+insertion limit counts late arrivals, with the 5% derate, which adds about
+25 ps, so the 35 ps left is mostly spent. The lane pins may therefore come
+out early against the top flops but never late.
 
 Lane ports
 ----------

@@ -31,6 +31,7 @@ dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc report_corners {label} {
   global build_dir
@@ -85,16 +86,49 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net on a changed cell are routed again.
+# Wires of every net on a changed cell, and on the cells within a micron of
+# it, are routed again. With the changed cells' nets alone, the router
+# stopped on a neighbour's pin that had lost its access point (DRT-1231).
+proc unroute {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set bin [expr {5 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+}
+set margin $dbu
 set channel [open $build_dir/eco.rpt a]
 puts $channel "cells added or resized: [llength $changed]"
 foreach change $changed {
   lassign $change inst action master
   puts $channel "[$inst getName] $master $action"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  unroute $inst
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bin}]
+  set row [expr {[$box yMin] / $bin}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {![dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
+        continue
+      }
+      foreach other [dict get $bins [expr {$column + $dx}],[expr {$row + $dy}]] {
+        set near [$other getBBox]
+        if {[$near xMax] >= [$box xMin] - $margin && [$near xMin] <= [$box xMax] + $margin
+            && [$near yMax] >= [$box yMin] - $margin && [$near yMin] <= [$box yMax] + $margin} {
+          unroute $other
+        }
+      }
     }
   }
 }
@@ -112,5 +146,24 @@ foreach flavour $vt_flavours {
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 16 -verbose 1
+# Should a pin still lose its access, its net and its cell's nets lose
+# their wires too, and the router runs again.
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 16 -verbose 1} \
+        message]} {
+    break
+  }
+  set log [open $build_dir/eco.log]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $log]]
+  close $log
+  if {![llength $found]} {
+    error $message
+  }
+  lassign [lrange $found end-2 end] -> name pin
+  puts "eco: $name/$pin has no access point, routing its cell's nets again"
+  unroute [$block findInst $name]
+}
+if {$attempt == 3} {
+  error "eco: the router stopped three times on pins without access"
+}
 save_stage eco
