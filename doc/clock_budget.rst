@@ -193,3 +193,18 @@ gated ones at FF, because the kit's ``ICGx1`` is 3.5 times slower at SS than
 at FF while the buffers scale by about 1.6. The ingress port registers sit
 on that ungated part, some 60 ps after the FF mean from which their input
 budget counts, and take delay cells for hold.
+
+Release build
+~~~~~~~~~~~~~
+
+The top was laid out again with its ingress port registers on a tree of
+their own and every leaf buffer at its registers (``runs/kps_top_closure.rst``).
+At the clock-tree stage the top flops came to 530.4 ps mean and 60.6 ps
+spread at SS (319.9 ps and 57.6 ps at FF), the lane pins to 256.9 ps with
+2.4 ps spread, and the port registers 5.9 ps ahead of the mean at SS and
+21.4 ps at FF. Routed and extracted, the flat check reads an insertion delay
+of 609.0 ps and a skew of 101.3 ps at SS, both over their limits, from one
+leaf in lane 5's spine slice that the routed wires made 40 ps later than its
+estimate. At TT and FF both pass (465.5 ps and 91.7 ps, 385.6 ps and
+85.7 ps).
+

@@ -171,3 +171,34 @@ flow reports it.
      - 16 (router, M6 edge pins)
      - 82,836 um², 80% with the lanes
      - `kps_top_route.rst`
+   * - top, M4 pins, port tree, centred leaves
+     - kps_top
+     - global route
+     - -6.6
+     - -7.1
+     - -6.4 (FF)
+     - 0
+     - 
+     - 
+     - `kps_top_closure.rst`
+   * - same, detailed route and extraction
+     - kps_top
+     - GDS, sign-off
+     - -16.4
+     - -87.2
+     - -12.4 (FF)
+     - 0
+     - 0 (router)
+     - 82,972 um², 80% with the lanes
+     - `signoff_release.rst`
+   * - seven lanes, fifth staging entry
+     - kps_top
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.003 GB/s per lane
+     - `lanes7.rst`
+
