@@ -61,6 +61,7 @@ Own checks
    flat: hold buffers 3354.1 of 37818.3 um2, 8.87%, limit 10%
    SLVT: 0% at both levels
 
-Not run on this build: ``make handoff`` and the CI dry run of its commit
-are recorded with the landing, and the timing ECO stage, whose route stops on
-DRT-1231.
+``make handoff`` then ran on this build, and all six read-back checks passed
+(``runs/handoff_manifest.csv``; the clone was dirty only by the regenerated
+layout picture). Not run on this build: the timing ECO stage, whose route
+stops on DRT-1231.

@@ -57,8 +57,8 @@ four-state reset simulation, constraints for both modes, the lane through GDS
 and its SIGNOFF PASS, the top through detailed route with no marker and its
 assembled GDS, LVS, routing, clock-pin slew and port-register checks at the
 top, the scan shift of every chain, the flat hold-buffer and SLVT shares, the
-hand-off views and their read-back checks (`make handoff`, run on an earlier
-build, `runs/handoff.rst`), and the seven-lane rate.
+hand-off views and their read-back checks (`make handoff` on the release
+build, `runs/handoff_manifest.csv`), and the seven-lane rate.
 
 Open, each in `signoff/pending` with its figure:
 
@@ -75,8 +75,7 @@ Open, each in `signoff/pending` with its figure:
   stage estimated at 569 ps and which the routed wires make 40 ps later.
 - The top's DRC result of the release run (see `signoff/pending`).
 - The release run made its steps one `make` target at a time in one clean
-  clone; a single `make signoff` invocation was not run, and `make handoff`
-  was not rerun on this build.
+  clone; a single `make signoff` invocation was not run.
 
 ## Known misses and weaknesses
 
