@@ -13,7 +13,7 @@ chunk of every tied key.
 
 The design is not signed off. The lane is signed off (SIGNOFF PASS, 29
 checks). The top is routed with no router marker, streamed to GDS with the
-lanes merged in, and passes its LVS, routing, clock and IR checks; its setup,
+lanes merged in, and passes its DRC, LVS, routing, clock and IR checks; its setup,
 hold, slew and the flat insertion delay and skew are still short. Every
 figure below comes from one build of both levels in a clean clone of the
 repository at commit `30f8054`, followed by `make lane-signoff`,
@@ -73,7 +73,6 @@ Open, each in `signoff/pending` with its figure:
 - Flat insertion delay 609.0 ps and skew 101.3 ps at SS. Both come from one
   leaf of the top's tree in lane 5's spine slice, which the clock-tree
   stage estimated at 569 ps and which the routed wires make 40 ps later.
-- The top's DRC result of the release run (see `signoff/pending`).
 - The release run made its steps one `make` target at a time in one clean
   clone; a single `make signoff` invocation was not run.
 
