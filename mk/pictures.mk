@@ -15,12 +15,12 @@ runs/kps_lane_place.png: build/pictures/kps_lane_place.def scripts/layout_png.py
 runs/kps_top_place.png: build/pictures/kps_top_place.def scripts/layout_png.py build/kps_lane/kps_lane.lef
 	$(PYTHON_EXE) scripts/layout_png.py $< $@ $(abspath build/kps_lane/kps_lane.lef)
 
-# Routed levels, from the final DEF
+# Routed levels, from the final DEF, as floorplans with cells coloured by unit
 .PHONY: final-pictures
 final-pictures: runs/kps_lane_final.png runs/kps_top_final.png
 
-runs/kps_lane_final.png: build/kps_lane/final.def scripts/layout_png.py
-	$(PYTHON_EXE) scripts/layout_png.py $< $@
+runs/kps_lane_final.png: build/kps_lane/final.def scripts/floorplan_png.py
+	$(PYTHON_EXE) scripts/floorplan_png.py $< $@
 
-runs/kps_top_final.png: build/kps_top/final.def scripts/layout_png.py build/kps_lane/kps_lane.lef
-	$(PYTHON_EXE) scripts/layout_png.py $< $@ $(abspath build/kps_lane/kps_lane.lef)
+runs/kps_top_final.png: build/kps_top/final.def build/kps_lane/final.def build/kps_lane/kps_lane.lef scripts/floorplan_png.py
+	$(PYTHON_EXE) scripts/floorplan_png.py $< $@ --lef build/kps_lane/kps_lane.lef --block kps_lane=build/kps_lane/final.def

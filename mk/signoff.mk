@@ -8,10 +8,11 @@ signoff:
 	$(MAKE) signoff-levels
 	$(MAKE) -k signoff-checks
 
+# The lane's sign-off and the top's build share no stage once the lane's
+# final stage is made, so they run side by side.
 signoff-levels:
 	$(MAKE) lane-final
-	$(MAKE) lane-signoff
-	$(MAKE) top-final
+	$(MAKE) -j 2 lane-signoff top-final
 	$(MAKE) top-signoff
 
 signoff-checks: xcheck check-targets check-targets-top scan-shift flat-checks

@@ -74,7 +74,7 @@ $(TOP_BACKEND)/eco.odb: $(TOP_BACKEND)/eco.inputs
 	  flow/kps_top/eco.tcl
 
 # Final database, netlist and SPEF
-$(TOP_BACKEND)/final.inputs: top-backend-force $(TOP_BACKEND)/route.odb flow/kps_top/finish.tcl \
+$(TOP_BACKEND)/final.inputs: top-backend-force $(TOP_BACKEND)/eco.odb flow/kps_top/finish.tcl \
   flow/kps_top/extract.tcl $(TOP_BACKEND_SETUP)
 	$(top_backend_stamp)
 

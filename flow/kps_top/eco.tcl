@@ -1,9 +1,18 @@
 # kps_top timing ECO on the routed layout
+#
+# The routed top misses by a few picoseconds in four classes, each read
+# from the extracted parasitics of the route: setup at SS in the spine's
+# serializer, hold at FF on scan-in pins beside the dealer, slew at SS on
+# long or heavily loaded nets that repair on global-route parasitics left
+# within its estimate, and flat insertion delay at SS, where leaf buffers
+# that the clock-tree stage moved to the middle of their registers hang on
+# long input wires. This stage repairs them on the routed database and
+# routes only what it changed.
 
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
 source $platform_dir/liberty_suppressions.tcl
-set_thread_count 12
+set_thread_count 10
 
 # Views at the slow and fast corners
 define_corners slow fast
@@ -15,128 +24,369 @@ foreach corner {slow fast} {
 }
 load_stage route
 
-# The extraction ran in a session of its own, because it drops the
-# router's patches from the database that it reads. Each corner reads the
-# SPEF for itself: with one read, the fast corner took the slow corner's
-# reduced networks and read hold 12 ps worse than sign-off. The SDC comes
-# after it, so that the port budgets count from the routed mean.
+# Parasitics
+# Nets that the ECO makes or changes are estimated from placement; every
+# other net keeps the extracted SPEF, which ran in a session of its own
+# because extraction drops the router's patches from the database that it
+# reads. Each corner reads the SPEF for itself: with one read, the fast
+# corner took the slow corner's reduced networks and read hold 12 ps worse
+# than sign-off. The SDC comes after it, so that the port budgets count
+# from the routed mean.
+set_parasitic_estimates
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route.spef
 }
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_parasitic_estimates
 dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc report_corners {label} {
+# Limits and margins
+# Flat insertion delay is judged on the late arrival at SS; the top's own
+# registers are measured here against the limit less a margin for the
+# route that follows. Repairs run on estimates for the changed nets, which
+# read low against extraction: the margins cover that.
+set insertion_limit 595.0
+set insertion_margin 5.0
+set clock_wire_limit 8.0
+set clock_group_range 20.0
+set slew_margin 20
+set setup_margin 8
+set hold_margin 8
+# New and resized cells keep two sites clear on each side, so that a
+# neighbour's pins keep their access points. Next to a new hold buffer, a
+# scan flop's SI pin lost every access point and stopped the router
+# (DRT-1231).
+set eco_padding 2
+
+file delete $build_dir/eco.rpt
+proc eco_report {line} {
   global build_dir
+  puts $line
   set channel [open $build_dir/eco.rpt a]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      set line [format "%s %s %s: worst slack %.1f ps, total negative slack %.1f ps" $label \
-        $corner [dict get {max setup min hold} $side] \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
-        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-      puts $line
-      puts $channel $line
-    }
-  }
+  puts $channel $line
   close $channel
 }
 
-file delete $build_dir/eco.rpt
-report_corners before
-
-# Repair
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      eco_report [format "%s %s %s: worst slack %.1f ps, total negative slack %.1f ps" $label \
+        $corner [dict get {max setup min hold} $side] \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  eco_report "$label slew: [sta::max_slew_violation_count] pins over their limit"
 }
+
+# Late arrival of the rising clock at a pin, slow corner, in ps
+proc late_arrival {pin} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "* slow ^max clk ^ (clock prop)*" [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc report_insertion {label} {
+  global insertion_limit
+  sta::worst_slack_cmd max
+  set latest 0.0
+  set name ""
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [late_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$arrival > $insertion_limit} {
+      incr over
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set name [get_full_name $pin]
+    }
+  }
+  eco_report [format "%s insertion at SS: latest top register %.1f ps at %s, %d over %.0f ps" \
+    $label $latest $name $over $insertion_limit]
+}
+
+report_corners before
+report_insertion before
+
+# What the database holds before the ECO: each cell's master and place,
+# and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_masters [dict create]
+set before_places [dict create]
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  dict set before_places [$inst getName] [$inst getLocation]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
-# Placement
-# Unchanged cells are locked, so that detailed placement moves only the new
-# and resized ones.
-set changed {}
+# 1. Clock buffers on long input wires
+# A buffer above registers that arrive late at SS, and whose input wire
+# takes more than clock_wire_limit, moves halfway back toward its driver:
+# the wire's delay grows with the square of its length, and the buffer's
+# own delay with the slew that the wire gives it. Only buffers whose
+# registers all arrive within clock_group_range of the target move: a
+# buffer higher in the tree, above early registers too, stays.
+proc clock_tree_buffers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found {*}[clock_tree_buffers [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found [list $inst $iterm]
+        lappend found {*}[clock_tree_buffers [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# Earliest and latest late arrival among the registers below a buffer
+proc arrivals_below {inst} {
+  set earliest 1e9
+  set latest 0.0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        lassign [arrivals_below $load] early late
+        set earliest [expr {min($earliest, $early)}]
+        set latest [expr {max($latest, $late)}]
+      } elseif {![[$load getMaster] isBlock]} {
+        set pin [get_pins -quiet "[$load getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+          set arrival [late_arrival $pin]
+          if {$arrival ne ""} {
+            set earliest [expr {min($earliest, $arrival)}]
+            set latest [expr {max($latest, $arrival)}]
+          }
+        }
+      }
+    }
+  }
+  return [list $earliest $latest]
+}
+
+sta::worst_slack_cmd max
+set clock_moves {}
+set target [expr {$insertion_limit - $insertion_margin}]
+set clock_net [[$block findBTerm clk] getNet]
+foreach entry [clock_tree_buffers $clock_net 0] {
+  lassign $entry inst input
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set input_pin [get_pins "[$inst getName]/[[$input getMTerm] getName]"]
+  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set input_arrival [late_arrival $input_pin]
+  set driver_arrival [late_arrival $driver_pin]
+  if {$input_arrival eq "" || $driver_arrival eq ""} {
+    continue
+  }
+  set wire [expr {$input_arrival - $driver_arrival}]
+  if {$wire <= $clock_wire_limit} {
+    continue
+  }
+  lassign [arrivals_below $inst] earliest latest
+  if {$latest <= $target || $earliest < $target - $clock_group_range} {
+    continue
+  }
+  lappend clock_moves [list $inst $driver $wire $earliest $latest]
+}
+foreach move $clock_moves {
+  lassign $move inst driver wire earliest latest
+  lassign [[$driver getInst] getLocation] dx dy
+  lassign [$inst getLocation] x y
+  set nx [expr {($x + $dx) / 2}]
+  set ny [expr {($y + $dy) / 2}]
+  $inst setLocation $nx $ny
+  eco_report [format "clock buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f): input wire %.1f ps, registers below %.1f to %.1f ps" \
+    [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {double($nx) / $dbu}] [expr {double($ny) / $dbu}] $wire $earliest $latest]
+}
+
+# The moved buffers' nets are estimated from their new places; every other
+# net reads the SPEF again over the estimates. The estimates follow the
+# moves, since the estimator stops on edits that it did not see (EST-0104).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+set clock_moved [dict create]
+foreach move $clock_moves {
+  set inst [lindex $move 0]
+  dict set clock_moved [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+report_insertion "clock buffers moved,"
+
+# 2. Slew, setup and hold
+# Repairs that reconnect pins within a cell or between cells that stay
+# (pin swaps, buffer removal, gate cloning) are left out.
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal \
+  -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -skip_pin_swap \
+  -skip_buffer_removal -skip_gate_cloning
+report_corners repaired
+report_insertion repaired
+
+# 3. Placement
+# Cells that change only their threshold flavour keep their place and
+# wires, since the flavours share one layout. New and resized cells are
+# placed with padding while every other cell stays locked.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} name
+  return $name
+}
+set added {}
+set resized {}
+set swapped {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![dict exists $masters $name]} {
-    lappend changed [list $inst added $master]
-  } elseif {[dict get $masters $name] ne $master} {
-    lappend changed [list $inst "resized from [dict get $masters $name]" $master]
+  if {![dict exists $before_masters $name]} {
+    lappend added $inst
+    lappend moving $inst
+  } elseif {[dict get $before_masters $name] ne $master} {
+    if {[footprint [dict get $before_masters $name]] eq [footprint $master]} {
+      lappend swapped $inst
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend resized $inst
+      lappend moving $inst
+    }
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+    if {![dict exists $clock_moved $name]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend moving $inst
+    }
   }
 }
+foreach inst $moving {
+  dpl::set_padding_inst $inst $eco_padding $eco_padding
+}
 detailed_placement
+check_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 
-# Wires of every net on a changed cell, and on the cells within a micron of
-# it, are routed again. With the changed cells' nets alone, the router
-# stopped on a neighbour's pin that had lost its access point (DRT-1231).
-proc unroute {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# 4. Wires
+# A net loses its wires when its pins changed, or when a cell on it moved
+# or took another layout.
+proc unroute_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
   }
+  return 0
 }
-
-set bin [expr {5 * $dbu}]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} {
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    incr unrouted [unroute_net $net]
+  }
 }
-set margin $dbu
-set channel [open $build_dir/eco.rpt a]
-puts $channel "cells added or resized: [llength $changed]"
-foreach change $changed {
-  lassign $change inst action master
-  puts $channel "[$inst getName] $master $action"
-  unroute $inst
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bin}]
-  set row [expr {[$box yMin] / $bin}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {![dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]]} {
-        continue
-      }
-      foreach other [dict get $bins [expr {$column + $dx}],[expr {$row + $dy}]] {
-        set near [$other getBBox]
-        if {[$near xMax] >= [$box xMin] - $margin && [$near xMin] <= [$box xMax] + $margin
-            && [$near yMax] >= [$box yMin] - $margin && [$near yMin] <= [$box yMax] + $margin} {
-          unroute $other
-        }
-      }
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_places $name]} {
+    continue
+  }
+  set changed [expr {[dict get $before_places $name] ne [$inst getLocation]}]
+  if {!$changed && [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    set changed [expr {[footprint [dict get $before_masters $name]] ne
+                       [footprint [[$inst getMaster] getName]]}]
+  }
+  if {$changed} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      incr unrouted [unroute_net [$iterm getNet]]
     }
   }
 }
-close $channel
+eco_report "cells added [llength $added], resized [llength $resized], flavour swapped [llength $swapped]; existing cells moved or resized $moved; nets unrouted $unrouted"
+foreach inst $added {
+  eco_report "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst [concat $resized $swapped] {
+  eco_report "resized [$inst getName] [[$inst getMaster] getName] from [dict get $before_masters [$inst getName]]"
+}
 global_route -end_incremental
-report_corners repaired
 
-# Fill and route
+# 5. Fill and detailed route
 set fill_cells {}
 foreach flavour $vt_flavours {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -146,24 +396,26 @@ foreach flavour $vt_flavours {
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-# Should a pin still lose its access, its net and its cell's nets lose
-# their wires too, and the router runs again.
-for {set attempt 0} {$attempt < 3} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 16 -verbose 1} \
-        message]} {
-    break
-  }
-  set log [open $build_dir/eco.log]
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $log]]
-  close $log
-  if {![llength $found]} {
-    error $message
-  }
-  lassign [lrange $found end-2 end] -> name pin
-  puts "eco: $name/$pin has no access point, routing its cell's nets again"
-  unroute [$block findInst $name]
+# The router works on the whole layout again from the global route's
+# guides. Kept around the changed nets, the old wires led it into pins
+# that it gave no access point once it ripped them up: it stopped on
+# DRT-1231 in its third iteration, twice, on the D and SI pins of spine
+# registers that the ECO did not touch. Routed from the guides, the same
+# layout had routed clean.
+set rerouted 0
+foreach net [$block getNets] {
+  incr rerouted [unroute_net $net]
 }
-if {$attempt == 3} {
-  error "eco: the router stopped three times on pins without access"
+eco_report "nets routed again from their guides: $rerouted"
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1} \
+  message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set found [regexp -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {[llength $found]} {
+    eco_report "eco: the router stopped on [lindex $found 1], which has no access point"
+  }
+  error "eco: detailed route failed: $message"
 }
 save_stage eco

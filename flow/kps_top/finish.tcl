@@ -31,10 +31,8 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $file
   }
 }
-# The final stage takes the routed database. The timing ECO stage
-# (eco.tcl, make top-eco) repairs it but its route still stops on pins that
-# lose their access point (DRT-1231), so it is not in this chain yet.
-load_stage route
+# The final stage takes the timing ECO's database (eco.tcl, make top-eco).
+load_stage eco
 
 # Database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
