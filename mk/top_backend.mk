@@ -17,7 +17,7 @@ top-backend-force:
 top-cts: $(TOP_BACKEND)/cts.odb
 top-groute: $(TOP_BACKEND)/groute.odb
 top-route: $(TOP_BACKEND)/route.odb
-top-eco: $(TOP_BACKEND)/eco.odb
+top-eco: $(TOP_BACKEND)/eco_vt.odb
 top-final: $(TOP_BACKEND)/final.odb $(TOP_BACKEND)/final.gds top-views
 top-views: $(TOP_BACKEND)/views/kps_top_SS.lib $(TOP_BACKEND)/views/kps_top_TT.lib \
   $(TOP_BACKEND)/views/kps_top_FF.lib
@@ -73,8 +73,26 @@ $(TOP_BACKEND)/eco.odb: $(TOP_BACKEND)/eco.inputs
 	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/eco.log \
 	  flow/kps_top/eco.tcl
 
+# Threshold swaps on the ECO's layout, from its parasitics extracted in a
+# session of their own
+$(TOP_BACKEND)/eco_spef.inputs: top-backend-force $(TOP_BACKEND)/eco.odb \
+  flow/kps_top/eco_parasitics.tcl flow/kps_top/extract.tcl $(TOP_BACKEND_SETUP)
+	$(top_backend_stamp)
+
+$(TOP_BACKEND)/eco.spef: $(TOP_BACKEND)/eco_spef.inputs
+	DESIGN=kps_top STAGE=eco /usr/bin/time -f "%e s, %M kB" -o $(TOP_BACKEND)/eco_spef.time \
+	  $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/eco_spef.log flow/kps_top/eco_parasitics.tcl
+
+$(TOP_BACKEND)/eco_vt.inputs: top-backend-force $(TOP_BACKEND)/eco.odb $(TOP_BACKEND)/eco.spef \
+  flow/kps_top/eco_vt.tcl $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
+	$(top_backend_stamp)
+
+$(TOP_BACKEND)/eco_vt.odb: $(TOP_BACKEND)/eco_vt.inputs
+	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/eco_vt.log \
+	  flow/kps_top/eco_vt.tcl
+
 # Final database, netlist and SPEF
-$(TOP_BACKEND)/final.inputs: top-backend-force $(TOP_BACKEND)/eco.odb flow/kps_top/finish.tcl \
+$(TOP_BACKEND)/final.inputs: top-backend-force $(TOP_BACKEND)/eco_vt.odb flow/kps_top/finish.tcl \
   flow/kps_top/extract.tcl $(TOP_BACKEND_SETUP)
 	$(top_backend_stamp)
 

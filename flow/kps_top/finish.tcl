@@ -31,8 +31,9 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $file
   }
 }
-# The final stage takes the timing ECO's database (eco.tcl, make top-eco).
-load_stage eco
+# The final stage takes the timing ECO's database after its threshold
+# swaps (eco.tcl and eco_vt.tcl, make top-eco).
+load_stage eco_vt
 
 # Database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
