@@ -92,6 +92,42 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 }
+
+# Slew
+# The ECO's repair left a few port buffers on long wires over the slew
+# limit at SS, on estimates that read low. Their drivers take the low
+# threshold flavour too, which drives the same wire harder.
+utl::redirectStringBegin
+report_check_types -max_slew -violators -scenes slow
+set slews [utl::redirectStringEnd]
+set count 0
+foreach line [split $slews \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [sta::sta_to_db_inst [$driver instance]]
+  set master [[$cell getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    continue
+  }
+  set faster [$db findMaster ${base}_ASAP7_75t_L]
+  if {$faster eq "NULL"} {
+    continue
+  }
+  $cell swapMaster $faster
+  lappend swapped [list [$cell getName] $master [$faster getName]]
+  incr count
+}
+vt_report "slew: $count drivers swapped; [sta::max_slew_violation_count] pins over their limit after"
+
 report_corners after
 vt_report "cells swapped: [llength $swapped]"
 foreach swap $swapped {
