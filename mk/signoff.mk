@@ -16,3 +16,10 @@ signoff-levels:
 	$(MAKE) top-signoff
 
 signoff-checks: xcheck check-targets check-targets-top scan-shift flat-checks
+
+# Short excerpts of the sign-off runs' worst paths and of the congestion
+# tables, for runs/
+.PHONY: release-excerpts
+release-excerpts:
+	python3 scripts/release_excerpts.py --build build --output runs/release_paths.txt \
+	  --title "worst paths and congestion of the build at $$(git rev-parse --short HEAD)"
