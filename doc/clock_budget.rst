@@ -202,9 +202,24 @@ their own and every leaf buffer at its registers (``runs/kps_top_closure.rst``).
 At the clock-tree stage the top flops came to 530.4 ps mean and 60.6 ps
 spread at SS (319.9 ps and 57.6 ps at FF), the lane pins to 256.9 ps with
 2.4 ps spread, and the port registers 5.9 ps ahead of the mean at SS and
-21.4 ps at FF. Routed and extracted, the flat check reads an insertion delay
-of 609.0 ps and a skew of 101.3 ps at SS, both over their limits, from one
-leaf in lane 5's spine slice that the routed wires made 40 ps later than its
-estimate. At TT and FF both pass (465.5 ps and 91.7 ps, 385.6 ps and
-85.7 ps).
+21.4 ps at FF. Routed and extracted, the flat check read an insertion delay of 609.0 ps
+and a skew of 101.3 ps at SS, both over their limits. The 39 registers over
+595 ps hung below seven leaf buffers that the tree stage had moved to the
+middle of their registers, on input wires of 24 to 46 ps. The timing ECO
+moves each of them halfway back toward its driver (``runs/kps_top_closure.rst``).
+After it, the released build's flat figures are:
+
+================================================== ================================
+figure (released build, flat, func)                SS / TT / FF
+================================================== ================================
+insertion delay, latest sink                       589.1 / 449.6 / 376.0 ps
+skew over every flop and SRAM pin                  83.6 / 77.5 / 77.6 ps
+latest top register (SS)                           589.1 ps, ``u_dealer/deal_mask[33]``
+top registers, late arrival (SS)                   532.7 to 589.1 ps, mean 555.6 ps
+earliest sink (SS)                                 505.5 ps, a sort-network flop of lane 4
+================================================== ================================
+
+The lane port budgets that follow are unchanged: the lane pins are still
+reached at the same point of the trunk, and the top registers' midway mean
+moved by less than 2 ps.
 

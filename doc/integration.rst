@@ -9,13 +9,11 @@ contains six placed copies of the hardened lane ``kps_lane`` (``LANES`` = 6)
 and their 48 SRAMs. Its ports and their behaviour are given in
 *Montauban-KPS interfaces*, and its clocking in *Montauban-KPS clock budget*.
 
-The block is not signed off, and the misses that affect integration are
-listed under Open items. Unless a figure names another run, it comes from
-the top's second whole sign-off run (``make top-signoff``, run record *Top
-sign-off*, Second run) or from the views of the routed top
-(``make top-final``, run record *Top floorplan, global route and detailed
-route*). Each such figure will be measured again at the release run, and
-the pin positions are not final.
+The block is not signed off: two misses remain, listed under Open items.
+Unless a figure names another run, it comes from the release build
+(run record *Release build and sign-off runs*): the top's sign-off run
+(``make top-signoff``) and the views of the routed top (``make top-final``),
+both made by ``make signoff`` in a clean clone.
 
 Outline and pins
 ----------------
@@ -25,7 +23,7 @@ M9 over the whole outline, so chip routing must pass around it. Signals route
 on M2 to M7 inside the block, and M8 and M9 carry its power grid.
 
 All signal pins lie on the west or the east edge, at the die boundary, on
-M4 or M6. Only ``clk`` and ``rst_n`` are fixed by the floorplan script. The
+M4. Only ``clk`` and ``rst_n`` are fixed by the floorplan script. The
 pin placer put the others where their loads are, so no bus is in bit order
 and the lanes' scan pins sit among the data pins. The table gives the span of
 each group (y from the south edge), and the abstract
@@ -49,35 +47,35 @@ integration must read from it.
      - 130.380, fixed
    * - ``in_tdata[255:0]``
      - west
-     - M4 (161), M6 (95)
-     - 20.556 to 194.960
+     - M4
+     - 20.556 to 194.988
    * - ``in_tkeep[31:0]``
      - west
-     - M4 (22), M6 (10)
-     - 152.748 to 196.368
+     - M4
+     - 152.748 to 196.428
    * - ``in_tuser[8:0]``
      - west
      - M4
      - 182.412 to 189.996
    * - ``in_tlast``, ``in_tvalid``, ``in_tready``
      - west
-     - M4, M6, M6
-     - 148.140, 143.376, 146.448
+     - M4
+     - 148.140, 143.436, 146.412
    * - ``scan_en``
      - west
      - M4
      - 210.540
    * - ``scan_in[143:0]`` (lane chains)
      - west
-     - M4 (72), M6 (72)
-     - 108.396 to 153.104
+     - M4
+     - 108.108 to 151.500
    * - ``scan_in[175:144]`` (top chains)
      - west
      - M4
      - 255.372 to 258.348
    * - ``out_data[63:0]``
      - east
-     - M4 (54), M6 (10)
+     - M4
      - 10.572 to 154.284
    * - ``out_valid``, ``out_ready``
      - east
@@ -85,30 +83,29 @@ integration must read from it.
      - 148.236, 149.772
    * - ``scan_out[143:0]`` (lane chains)
      - east
-     - M4 (72), M6 (72)
-     - 107.024 to 150.540
+     - M4
+     - 108.780 to 150.540
    * - ``scan_out[175:144]`` (top chains)
      - east
-     - M6
-     - 245.776 to 250.256
+     - M4
+     - 250.380 to 253.356
    * - ``VDD``, ``VSS``
      - top face
      - M9
      - 19 straps each, full height
 
-The M4 pins are 0.084 x 0.024 um and the M6 pins 0.069 x 0.032 um, except
-``clk`` and ``rst_n`` (0.240 x 0.024 um). Some of the M6 pins lie on the
-block's M6 straps at both edges, which is an open DRC and LVS miss (Open
-items), so the M6 pins will move at the next floorplan of the top.
+The pins are 0.084 x 0.024 um, except ``clk`` and ``rst_n``
+(0.240 x 0.024 um). They keep to M4, where the block's grid has no shapes at
+its edges.
 
 Clock
 -----
 
 ``clk`` runs at 1.0 GHz in the ``func`` mode and at 100 MHz in scan shift,
 and it enters at the middle of the west edge. The flat insertion delay to
-the latest flop or SRAM clock pin is 590.0 ps at SS, against the 595 ps
-limit, and the flat skew over all sinks is 74.4 ps at SS and 75.2 ps at TT,
-against 100 ps (``make flat-clock`` on the routed top).
+the latest flop or SRAM clock pin is 589.1 ps at SS, against the 595 ps
+limit, and the flat skew over all sinks is 83.6 ps at SS and 77.5 ps at TT,
+against 100 ps (``make flat-clock`` on the release build).
 
 The port budgets do not count from the ``clk`` pin. They count from the mean
 clock arrival at the top's own registers, which is the reference of the SDC
@@ -125,24 +122,27 @@ the port budgets.
      - furthest port register from the mean
      - reference pin in the sign-off run
    * - SS
-     - 507.4 ps
-     - 22.2 ps
-     - ``g_lane[4].u_spine/g_entry[1].data[203]_reg/CLK``
+     - 515.8 ps
+     - 20.0 ps
+     - ``g_lane[2].u_spine/g_entry[3].data[228]_reg/CLK``
    * - TT
-     - 381.5 ps
-     - 24.1 ps
-     - ``g_lane[1].u_spine/g_entry[3].data[137]_reg/CLK``
+     - 386.7 ps
+     - 20.7 ps
+     - ``g_lane[1].u_spine/g_entry[2].data[61]_reg/CLK``
    * - FF
-     - 310.8 ps
-     - 25.7 ps
-     - ``g_lane[1].u_spine/g_entry[0].ends[3]_reg/CLK``
+     - 314.5 ps
+     - 27.5 ps
+     - ``g_lane[5].u_spine/g_entry[1].mask[0]_reg/CLK``
+
+The means and spreads are those of the sign-off run's port-register clock
+check on the release build.
 
 ``at_mean_arrival`` picks the register clock pin nearest the mean and gives
 it to each port delay as ``-reference_pin``. The sign-off run reads one
 corner a session, so it picked one pin for each corner. The hand-off SDC of
 each mode is written from the final database with the slow and fast corners
 loaded together, so it names one pin for both
-(``g_lane[2].u_spine/g_entry[3].data[128]_reg/CLK`` in the present
+(``g_lane[2].u_spine/g_entry[3].data[228]_reg/CLK`` in the release
 hand-off) and needs no file from outside the repository. The pin can change
 with a rebuild.
 
@@ -194,11 +194,9 @@ is low and no flop samples scan data. ``scan_en`` is held at a constant in
 each mode, so no path from it is timed, and the tester must treat it as a
 static signal.
 
-The ingress inputs miss hold today, by up to 23.7 ps at FF on 214 port
-registers and by up to 5.9 ps at TT on 10. Until that is repaired they meet
-hold only if they change at least 23.7 ps after the reference at FF. Setup
-misses by 28.4 ps at SS on 31 endpoints, the worst of them inside a spine
-slice (Open items).
+In the top's own views every port path meets setup and hold at SS, TT and
+FF. Flat, with both levels' registers setting the reference, one scan input
+misses hold in ``func`` at SS by 0.6 ps (Open items).
 
 Reset
 -----
@@ -369,17 +367,13 @@ that cross a level.
 Open items
 ----------
 
-All but the last stand in the sign-off pending list with their figures.
+Both stand in the sign-off pending list with their figures.
 
-- Setup at SS misses by 28.4 ps on 31 endpoints: select nets in the spine
-  slices carry 23 loads on one ``BUFx2``, and some clock-gate enables cross
-  the die. At SS 214 pins are over the 320 ps slew limit.
-- Hold on the ingress inputs misses by 23.7 ps at FF and 5.9 ps at TT (Port
-  timing). Flat timing gives -20.6 ps at FF in ``func`` and -11.7 ps in
-  ``shift`` (``make flat-timing``).
-- Clock-pin slew at TT is 112 ps on 27 framer flops, against 60 ps.
-- M6 pins at the west and east edges lie on the core grid's M6 straps, which
-  gives 16 router markers, 21 DRC markers and 2 LVS shorts (VDD and VSS to
-  edge pins). The fix is a new floorplan and route of the top, so the pin
-  map above will change.
-- One ``make signoff`` run from a clean checkout has not been made.
+- Clock slew at TT is 62.3 ps on one register,
+  ``u_dealer/deal_data[48]_reg``, against 60 ps: a cloned leaf of the
+  dealer's gated clock drives it from 65 um away.
+- Flat hold in ``func`` at SS is -0.6 ps from ``scan_in[162]`` to
+  ``u_ingress/port_data[5]_reg/SI``. The flat view counts the port budgets
+  from the mean of both levels' registers, about 7 ps earlier than the
+  top's own reference, where the path holds +6.4 ps. A tester that drives
+  ``scan_in`` at least 0.6 ps after the reference meets it.

@@ -223,3 +223,16 @@ lane's abstract by its outline only, and not shape by shape with the lane's
 own GDS. The GDS holds the SRAMs as empty cells, because the kit has no SRAM
 layout. The commit in the manifest is that of the hand-off run, and the back
 end records no commit of its own for the files it wrote.
+
+Release build
+-------------
+
+``make handoff`` ran again in the clean clone of the release build
+(``runs/signoff_release.rst``), at commit ``648307b`` with no local change,
+once ``make signoff`` had made the final stages of both levels. Every
+back-end target it depends on was up to date, so it copied the back end's
+views, wrote the SDC of each mode and the manifest, and all read-back checks
+passed: the LEF and
+GDS of each level, the six lane instances at their floorplan places, and
+the top's Liberty views against its SDC at SS, TT and FF. The manifest of
+that run is ``runs/handoff_manifest.csv``.

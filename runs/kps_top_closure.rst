@@ -18,7 +18,8 @@ clock tree     6          428 s   2,931 hold buffers
 global route   8          584 s   no overflow, 20.2% usage
 detailed route 10         54 min  0 markers after 4 iterations
 route SPEF     8          22 s
-timing ECO     12         see below
+timing ECO     10         57 min  whole layout routed again
+swaps          8          49 s    62 cells to the low flavour
 ============== ========== ======= =================================
 
 Edge pins
@@ -77,16 +78,61 @@ setup was -6.6 ps at SS and hold -6.4 ps at FF.
 Timing ECO
 ----------
 
-``flow/kps_top/eco.tcl`` restarts from the routed database, reads the
-parasitics that ``flow/kps_top/eco_parasitics.tcl`` extracted in a session
-of its own, repairs slew, setup and hold, places the changed cells with the
-others locked and routes the touched nets again. Its report
-(``eco.rpt`` in the top's build folder) lists every cell it added or
-resized. On the extracted route, setup was -16.4 ps at SS and hold -12.4 ps
-at FF. The repair changed 134 cells and gave +6.4 ps and +3.9 ps before the
-route. The first ECO route stopped on a neighbour's pin that had lost its
-access point (DRT-1231), so the nets of the cells within a micron of each
-changed cell are now routed again as well.
+``flow/kps_top/eco.tcl`` (``make top-eco``) restarts from the routed
+database and reads the parasitics that ``flow/kps_top/eco_parasitics.tcl``
+extracted from it in a session of its own. On the extracted route the top
+missed in four classes. Each was traced to its cause:
+
+- Flat insertion at SS, 609.0 ps against 595 ps, 39 registers over: the
+  clock-tree stage moves every leaf buffer to the middle of its registers
+  and clones the widest leaves. Seven of those leaves, in lane 5's spine
+  slice, the framer and one cloned scan gate, were left on input wires of
+  24 to 46 ps at SS, with input slews up to 136 ps. The ECO finds every
+  buffer of the top's tree whose registers all arrive within 20 ps of
+  590 ps and whose input wire takes more than 8 ps, and moves it halfway
+  back to its driver.
+- Slew at SS, 302 pins over 320 ps: placement buffers driving 25 to 36
+  spine loads over 40 to 80 um, and port and lane scan buffers on wires of
+  150 to 170 um, which repair on global-route parasitics had read under the
+  limit. ``repair_design`` runs with a 20% slew margin.
+- Setup at SS, -16.4 ps on the spine serializer's read select, and hold at
+  FF, -12.4 ps on scan inputs of staging entries beside the dealer:
+  ``repair_timing`` for setup and hold with 8 ps margins. Pin swaps, buffer
+  removal and gate cloning are left out, since they would rewire cells that
+  stay in place.
+
+New and resized cells are placed with two sites of padding on each side
+while every other cell is locked; cells that change only their threshold
+flavour keep their place and wires.
+
+The first two routes of changed nets alone stopped on DRT-1231, a pin with
+no access point, on the SI and D pins of spine registers that the ECO had
+not touched (``g_entry[3].data[129]``, ``g_entry[1].close``,
+``g_entry[3].data[94]``), in the router's third iteration, with 134 and
+then 528 changed cells and the padding in place. The ECO therefore routes
+the whole layout again from the global route's guides, as the first route
+did: from 16,949 markers to none in eight iterations.
+
+Routed again and extracted, setup at SS was -24.4 ps on 13 spine endpoints:
+the moved leaves clock the serializer's registers some 26 ps earlier than
+before, more than the estimates on which the ECO repaired.
+``flow/kps_top/eco_vt.tcl`` then reads the ECO's own extracted parasitics
+and moves the cells on every path within 5 ps at SS from the regular to the
+low threshold flavour, and so the drivers of the two pins still over the
+slew limit. The flavours share one layout, so no wire changes.
+
+============================== =================== ==================
+figure                         routed top          after the ECO
+============================== =================== ==================
+setup, SS                      -16.4 ps, 14 ends   +5.1 ps
+hold, SS                       +0.3 ps             +6.4 ps
+hold, FF                       -12.4 ps, 29 ends   +5.0 ps
+slew over limit, SS            302 pins            0
+latest top register, SS        609.0 ps            589.1 ps (flat)
+cells added                                        457 (87 hold buffers)
+cells resized or swapped                           77 + 62 flavour swaps
+ECO stage, 10 threads                              57 min, 19.6 GB
+============================== =================== ==================
 
 Left open
 ---------
@@ -98,3 +144,23 @@ framer and dealer cells are left in the channels between the north lanes,
 from where legalization moves them to the spine. Without the regions the
 same placement stops at 0.15 and moves no cell more than 17 um. We kept the
 regions for this run, because they hold each spine slice beside its lane.
+
+Clock slew at TT on ``u_dealer/deal_data[48]_reg/CLK`` reads 62.3 ps
+against 60 ps after the ECO, 54.6 ps before it. The register sits at
+x = 101 um, 65 um from ``clock_leaf_clone_51``, which the tree stage cloned
+from a wide leaf of the dealer's gated clock and placed among its four other
+registers at x = 18 to 20 um. The ECO's full reroute gave that branch a
+longer wire. A trial that moved such far registers to the nearest leaf of
+the same gate in the threshold-swap stage did not pick this register (no
+leaf of its gate lay nearer within 8 ps of its arrival) and moved four spine
+registers on critical paths instead, so it was dropped. The fix belongs in
+the tree stage: split a wide leaf by location.
+
+Flat hold at SS in ``func`` misses by 0.6 ps on ``scan_in[162]`` into
+``u_ingress/port_data[5]_reg/SI``, where the top's own sign-off run reads
++6.4 ps at its worst. The flat session counts the port budgets from the
+register nearest the mean of both levels' registers, and that mean sits
+about 7 ps earlier than the top registers' own, since the lanes' 36,000
+registers arrive earlier than the top's. The ECO repairs hold with an 8 ps
+margin in the top's own view only; a margin for the input ports equal to
+that offset would close it.

@@ -190,6 +190,16 @@ flow reports it.
      - 0
      - 0 (router)
      - 82,972 um², 80% with the lanes
+     - `kps_top_closure.rst`
+   * - same, timing ECO (leaves moved, full reroute), threshold swaps
+     - kps_top
+     - GDS, sign-off
+     - +5.1
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0 (router)
+     - 83,023 um², 80% with the lanes
      - `signoff_release.rst`
    * - seven lanes, fifth staging entry
      - kps_top

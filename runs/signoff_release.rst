@@ -1,15 +1,56 @@
 Release build and sign-off runs
 ===============================
 
-Both levels were built in a clean clone of the repository, with an empty
-build folder, and signed off there. The lane was built and routed at commit
-``fdce8ea``, whose lane scripts are those of the later commits, and its final
-stage and sign-off ran again at ``0490ec7``. The top was built from
-synthesis to GDS at ``30f8054`` (``make top-final``), followed by
-``make top-signoff`` and ``make scan-shift flat-checks``. These are the steps
-of ``make signoff``, made one target at a time. The lane's detailed route
-took 62 minutes on 4 threads and the top's 54 minutes on 10
-(``runs/kps_top_closure.rst``).
+Both levels were built and signed off in a clean clone of the repository,
+with an empty build folder and ``../shared`` beside it, on 2026-12-23. The
+build ran in three ``make`` invocations in that clone:
+
+============================ ========== =========================================
+invocation                   commit     what it made
+============================ ========== =========================================
+``make lane-final``          370af48    the lane from synthesis to GDS and views
+``make top-route``           370af48    the top from synthesis to detailed route
+``make signoff``             0701850    the rest, below
+============================ ========== =========================================
+
+The scripts of the stages that the first two made are the same at
+``0701850``, so ``make signoff`` found them up to date by their content
+stamps, except the route's SPEF, whose script had changed and which came out
+the same but for its date line. It then made the lane's sign-off run beside
+the top's timing ECO, threshold swaps, final stage, views and GDS, then the
+top's sign-off run and the project's own checks. While it ran, the pending
+list was brought to ``648307b`` (a ``git pull`` that changed only
+``signoff/pending``), before the top's sign-off run read it. ``make handoff``
+ran in the same clone once the final stages were made. A first start of the
+ECO stage alone, at ``b0176cb``, was stopped after five minutes and its
+output removed before ``make signoff`` began.
+
+The top's databases up to the detailed route are byte for byte those of the
+previous release build at ``30f8054``, and the ECO's database that of a trial
+run of the same script on a copy of that route; every stage ran at the
+thread count that its script pins.
+
+Stage times
+-----------
+
+============================== ======== ========== =================
+stage                          threads  time       memory
+============================== ======== ========== =================
+lane synthesis to placement    1 to 8   2 min      1.0 GB
+lane clock tree                4        158 s      1.0 GB
+lane route                     4        48 min     12.9 GB
+top synthesis                  1        36 s       0.2 GB
+top floorplan, placement       8        5 min      1.2 GB
+top clock tree                 6        470 s      1.9 GB
+top global route and repair    8        13 min     2.8 GB
+top detailed route             10       62 min     17.1 GB
+top timing ECO                 10       57 min     19.6 GB
+top threshold swaps            8        49 s       1.6 GB
+top final stage                8        70 s       1.7 GB
+============================== ======== ========== =================
+
+The lane's sign-off run took 12 minutes at ``-j 4`` beside the ECO, the
+top's RESULT_TOP_TIME at ``-j 8``.
 
 Lane
 ----
@@ -17,56 +58,32 @@ Lane
 .. code-block:: text
 
    SIGNOFF PASS kps_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   figures: ... power_mw=51.624 period_ns=1 setup_slack_ns=0.014225 hold_slack_ns=0.003956
 
 Top
 ---
 
 .. code-block:: text
 
-   OPEN  electrical   7 of 13 items passed
-           fail slew/func/SS: 302 pins over; worst place2850/A 0.4001 ns (at most 0.32)
-   OPEN  slack        25 of 30 items passed
-           fail setup/func/SS: -0.016397 ns (at least 0), g_lane[1].u_spine/read_select[3]_reg/QN to
-                g_lane[1].u_spine/ing_data[11]_reg/D; 14 of 25012 endpoints miss
-           fail hold/func/FF: -0.012364 ns (at least 0), u_dealer/deal_data[23]_reg/QN to
-                g_lane[0].u_spine/g_entry[3].data[244]_reg/SI; 29 of 25188 endpoints miss
-           fail hold/func/TT: -0.003803 ns, 1 of 25188 endpoints miss
-   FAIL  clocks       10 of 11 items passed
-           fail pending/*: nothing fails under the pending row kps_top:clocks: remove the row
-   FAIL  routing      6 of 7 items passed
-           fail pending/*: nothing fails under the pending row kps_top:routing: remove the row
-   FAIL  lvs          7 of 8 items passed
-           fail pending/*: nothing fails under the pending row kps_top:lvs: remove the row
-
-The three failures are pending rows of the previous layout's misses, whose
-checks now pass: the clock-pin slew, the router's markers and the shorts at
-the M6 edge pins. Those rows are removed. Every other check before the DRC
-passed, the levels check among them on the lane's PASS, and the ingress hold
-misses of the previous layout are gone. The DRC ran on 214 of the die's
-1,066 windows in 28 minutes and found nothing beyond a stock block's classes, so its
-pending row is removed too::
-
-   FAIL  drc          3 of 4 items passed, 1679 s
-           fail pending/*: nothing fails under the pending row kps_top:drc: remove the row
-   SIGNOFF FAIL kps_top (not signed off): 24 passed; failed: routing, drc, lvs, clocks; open: slack, electrical
+RESULT_TOP_BLOCK
 
 Own checks
 ----------
 
 .. code-block:: text
 
+   XCHECK PASS
+   check-targets, check-targets-top: 32 of 32 floorplan and scan targets PASS
    SCAN SHIFT PASS: lane, 24 chains, longest 252 flops
    SCAN SHIFT PASS: top, 176 chains, longest 386 flops
-   flat timing SS func: setup -16.4 ps, hold -7.5 ps; SS shift: PASS
-   flat timing FF func: hold -12.4 ps; FF shift: hold +7.4 ps, PASS
-   lane to top hold: worst slack 31.0 ps (FF); top to lane hold: 70.5 ps (FF)
-   insertion: 609.0 ps at g_lane[5].u_spine/ing_data[29]_reg/CLK, limit 595 ps (SS)
-   skew: 101.3 ps, limit 100 ps (SS); TT 91.7 ps and FF 85.7 ps pass
-   flat: hold buffers 3354.1 of 37818.3 um2, 8.87%, limit 10%
+   flat timing SS func: setup +5.1 ps, hold -0.6 ps (scan_in[162] to u_ingress/port_data[5]_reg/SI), FAIL
+   flat timing SS shift: hold +10.9 ps; FF func: hold +2.8 ps; FF shift: hold +7.4 ps; PASS
+   lane to top hold: worst slack 29.6 ps (FF); top to lane hold: 75.2 ps (FF)
+   insertion: 589.1 ps at u_dealer/deal_mask[33]_reg/CLK, limit 595 ps (SS); TT 449.6 ps, FF 376.0 ps
+   skew: 83.6 ps (SS), 77.5 ps (TT), 77.6 ps (FF), limit 100 ps
+   flat: hold buffers 3363.0 of 37869.7 um2, 8.88%, limit 10%
    SLVT: 0% at both levels
+   flat-checks: FAIL (flat-timing only)
 
-``make handoff`` then ran on this build, and all six read-back checks passed
-(``runs/handoff_manifest.csv``; the clone was dirty only by the regenerated
-layout picture). Not run on this build: the timing ECO stage, whose route
-stops on DRT-1231.
+Worst paths of each level, mode and corner, and the congestion tables of
+both global routes, are in ``runs/release_paths.txt`` (``make
+release-excerpts`` on this build).

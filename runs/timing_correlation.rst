@@ -254,6 +254,14 @@ sign-off. The simplest place to remove that offset is the top's SDC, for
 example by letting a session name the reference register. Until then the
 flat figure on the top's ports is 3 ps optimistic against sign-off.
 
+On the release build after the timing ECO the offset changed sign and
+grew: the flat session's reference lies about 7 ps earlier than the top's
+own, so the flat figure on the top's input ports is pessimistic against the
+top's sign-off run. ``scan_in[162]`` into ``u_ingress/port_data[5]_reg/SI``
+holds by +6.4 ps or more in the top's run at SS and reads -0.6 ps flat
+(``runs/signoff_release.rst``). The offset was read from the two reports'
+hold margins on port paths, not traced register by register.
+
 Lane views
 ----------
 

@@ -9,27 +9,38 @@ hardened partition with eight `fakeram7_256x32` SRAM banks, an 11-stage pass
 ring with an 8-input bitonic network, and refinement passes that read the next
 chunk of every tied key.
 
-![routed kps_top: two rows of three lanes, the 34.56 um spine between them, ingress column west, egress column east](runs/kps_top_final.png)
+![kps_top as routed: six lanes in two rows with their eight SRAMs each, the spine slices between the rows, the west and east columns of top logic, and the clock tree](runs/kps_top_final.png)
 
-The design is not signed off. The lane is signed off (SIGNOFF PASS, 29
-checks). The top is routed with no router marker, streamed to GDS with the
-lanes merged in, and passes its DRC, LVS, routing, clock and IR checks; its setup,
-hold, slew and the flat insertion delay and skew are still short. Every
-figure below comes from one build of both levels in a clean clone of the
-repository at commit `30f8054`, followed by `make lane-signoff`,
-`make top-final`, `make top-signoff` and `make scan-shift flat-checks`
-(`runs/signoff_release.rst`).
+Status: the lane is signed off (SIGNOFF PASS, 29 checks). Every sign-off
+check of the top passes but one: clock slew at TT on a single register,
+62.3 ps against 60 ps. The flat checks pass but for one func hold path at
+SS, -0.6 ps from a scan input. Both misses are listed below with their
+causes. The figures come from one build in a clean clone of this
+repository (`runs/signoff_release.rst`): `make lane-final` and
+`make top-route` at `370af48`, then one `make signoff` at `0701850`, which
+found those stages up to date (their scripts had not changed) and made the
+rest; the pending list it read is that of `648307b`.
+
+## Release 1.0
+
+Release 1.0 is commit `648307b`, whose build is the one of
+`runs/signoff_release.rst`, made on 2026-12-23 by `make signoff` and
+`make handoff` in a clean clone. It ended with only the two misses listed
+under "What is open", so the design is released for integration but not
+signed off; the hand-off views' manifest is `runs/handoff_manifest.csv`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane | 1.0 GHz at SS, 5% OCV, both modes | setup +14.2 ps, hold +4.0 ps, SIGNOFF PASS | `make lane-signoff` |
-| clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup -16.4 ps at SS (14 endpoints), hold -12.4 ps at FF (29 endpoints), -3.8 ps at TT (1) | `make top-signoff` |
-| flat timing | both levels, extracted, SS setup, SS and FF hold | func: setup -16.4 ps (SS), hold -7.5 ps (SS), -12.4 ps (FF); shift: hold +3.7 ps (SS), +7.4 ps (FF); paths across the levels +31.0 ps or more | `make flat-timing` |
-| insertion delay | 595 ps flat | 609.0 ps at SS (a spine register of lane 5), 465.5 ps at TT, 385.6 ps at FF | `make flat-clock` |
-| skew | 100 ps flat, SRAM pins included | 101.3 ps at SS, 91.7 ps at TT, 85.7 ps at FF | `make flat-clock` |
-| hold buffers | 10% of cell area, flat | 8.87% | `make hold-buffer-share` |
+| clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup +5.1 ps at SS, hold +6.4 ps at SS, +5.0 ps at FF | `make top-signoff` |
+| slew, top | kit limit 320 ps | 0 pins over at SS, TT and FF | `make top-signoff` |
+| clock pin slew, top | 60 ps at TT | 62.3 ps on one register (`u_dealer/deal_data[48]_reg`), 12,351 pins within | `make top-signoff` |
+| flat timing | both levels, extracted, SS setup, SS and FF hold | func: setup +5.1 ps (SS), hold -0.6 ps (SS, one scan-in port), +2.8 ps (FF); shift: hold +10.9 ps (SS), +7.4 ps (FF); paths across the levels +29.6 ps or more | `make flat-timing` |
+| insertion delay | 595 ps flat | 589.1 ps at SS, 449.6 ps at TT, 376.0 ps at FF | `make flat-clock` |
+| skew | 100 ps flat, SRAM pins included | 83.6 ps at SS, 77.5 ps at TT, 77.6 ps at FF | `make flat-clock` |
+| hold buffers | 10% of cell area, flat | 8.88% | `make hold-buffer-share` |
 | SLVT share | 25% of cells per level | 0% at both levels | `make slvt-share` |
 | IR drop | 3% (0.8% lane, 2.2% top) | both levels pass their sign-off limits | `make lane-signoff`, `make top-signoff` |
 | power | | lane 51.6 mW in the workload (estimate: typical-only SRAM view) | `make lane-signoff` |
@@ -54,27 +65,27 @@ made, with its reason: at `LANES` = 7 the top takes a fifth staging entry
 Closed: the specification, the full-size RTL of both levels, the
 self-checking testbench (13 runs) with mutants and coverage in CI, the
 four-state reset simulation, constraints for both modes, the lane through GDS
-and its SIGNOFF PASS, the top through detailed route with no marker and its
-assembled GDS, LVS, routing, clock-pin slew and port-register checks at the
-top, the scan shift of every chain, the flat hold-buffer and SLVT shares, the
-hand-off views and their read-back checks (`make handoff` on the release
-build, `runs/handoff_manifest.csv`), and the seven-lane rate.
+and its SIGNOFF PASS, the top through detailed route with no marker, its
+timing ECO (`runs/kps_top_closure.rst`), its assembled GDS, and every top
+sign-off check but the one below: setup, hold and slew at every corner,
+DRC, LVS, routing, IR drop and the port registers' clocks. Also closed: flat
+insertion delay and skew, the scan shift of every chain, the flat
+hold-buffer and SLVT shares, the hand-off views and their read-back checks,
+and the seven-lane rate.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top setup at SS (-16.4 ps, 14 endpoints on the spine serializer's read
-  select) and hold at FF (-12.4 ps, 29 scan inputs of staging entries). The
-  timing ECO stage (`make top-eco`) repairs both, to +6.4 ps and +3.9 ps
-  before its route, but its detailed route stops on a pin that loses its
-  access point (DRT-1231), so the final stage takes the routed database
-  without it (`runs/kps_top_closure.rst`).
-- Slew at SS on 302 pins (worst 400 ps), which the ECO's repair would also
-  take.
-- Flat insertion delay 609.0 ps and skew 101.3 ps at SS. Both come from one
-  leaf of the top's tree in lane 5's spine slice, which the clock-tree
-  stage estimated at 569 ps and which the routed wires make 40 ps later.
-- The release run made its steps one `make` target at a time in one clean
-  clone; a single `make signoff` invocation was not run.
+- Clock slew at TT on `u_dealer/deal_data[48]_reg/CLK`, 62.3 ps against
+  60 ps. The clock-tree stage cloned a wide leaf of the dealer's gated
+  clock and left this register 65 um from the clone that drives it and its
+  four neighbours; the ECO's full reroute then lengthened that wire (the
+  pin read 54.6 ps before). The fix is in the tree stage: clone leaves by
+  location, not by count.
+- Flat func hold at SS, -0.6 ps from `scan_in[162]` to
+  `u_ingress/port_data[5]_reg/SI`. The flat view counts the port budgets
+  from the register nearest the mean of both levels' registers, about 7 ps
+  earlier than the top's own reference, where the same path holds +6.4 ps.
+  The ECO's hold margin of 8 ps covers the top's own view only.
 
 ## Known misses and weaknesses
 
@@ -88,6 +99,13 @@ Open, each in `signoff/pending` with its figure:
   `q[84]`), found by the scan shift trace.
 - The top's flops spread about 60 ps, against a budget first planned at
   30 ps and now set from that measurement (`doc/clock_budget.rst`).
+- The spine serializer's setup at SS is closed by sizing, buffering and
+  low-threshold swaps in the ECO, not by a change of structure: the read
+  select still fans out through 32 chunk selects of 32 bits each into one
+  AND-OR tree (`runs/kps_top_closure.rst`).
+- The ECO routes the whole top again from its guides, because routing only
+  the changed nets stopped twice on DRT-1231 (a pin with no access point)
+  on registers it had not touched; that costs about an hour.
 - Detailed placement of the top moves some cells by up to 47.6 um, because
   global placement keeps other cells out of the spine regions and stops at
   an overflow of 0.25 (`runs/kps_top_closure.rst`).
@@ -96,12 +114,11 @@ Open, each in `signoff/pending` with its figure:
 - The scan shift simulation is zero-delay and checks length and polarity, so
   a reordering inside a chain would pass it.
 - The flat checks count the top's port budgets from the mean of all
-  registers of both levels, 3 ps off the top's own reference register
-  (`runs/timing_correlation.rst`).
+  registers of both levels, about 7 ps off the top's own reference
+  register since the ECO (`runs/timing_correlation.rst`).
 - `rst_n` must arrive within 300 ps of the clock (`runs/kps_top_reset_path.rst`).
 - The SRAM model has only a typical timing view, so SRAM paths carry a 10%
   derate and power and IR figures are estimates.
-- The layout picture shows mostly the power grid.
 
 ## Using it
 
@@ -114,10 +131,11 @@ Open, each in `signoff/pending` with its figure:
 | `make synth`, `make place` | synthesis and placement of both levels |
 | `make lane-final`, `make lane-signoff` | the lane to GDS with its views, and its sign-off run |
 | `make top-final`, `make top-signoff` | the top to GDS with its views, and its sign-off run |
-| `make top-eco` | the timing ECO on the routed top (not yet in the final chain) |
+| `make top-eco` | the timing ECO on the routed top and its threshold swaps (part of `make top-final`) |
 | `make handoff` | hand-off views of both levels, their manifest and read-back checks |
 | `make scan-shift`, `make flat-checks` | the project's own scan, flat timing, clock and share checks (`-fails` targets show each failing on a bad input) |
-| `make signoff` | all of the above in order, from a clean checkout (hours) |
+| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, from a clean checkout (about four hours) |
+| `make release-excerpts` | short excerpts of the worst paths and congestion for `runs/` |
 
 Tools: the `signoff` command of this machine (the project's sign-off),
 OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout,
