@@ -122,11 +122,11 @@ low threshold flavour, and so the drivers of the two pins still over the
 slew limit. The flavours share one layout, so no wire changes.
 
 ============================== =================== ==================
-figure                         routed top          after the ECO
+figure (final stage's report)  routed top          after the ECO
 ============================== =================== ==================
 setup, SS                      -16.4 ps, 14 ends   +5.1 ps
 hold, SS                       +0.3 ps             +6.4 ps
-hold, FF                       -12.4 ps, 29 ends   +5.0 ps
+hold, FF                       -12.4 ps, 29 ends   +5.0 ps (sign-off +4.6)
 slew over limit, SS            302 pins            0
 latest top register, SS        609.0 ps            589.1 ps (flat)
 cells added                                        457 (87 hold buffers)

@@ -18,7 +18,8 @@ The scripts of the stages that the first two made are the same at
 stamps, except the route's SPEF, whose script had changed and which came out
 the same but for its date line. It then made the lane's sign-off run beside
 the top's timing ECO, threshold swaps, final stage, views and GDS, then the
-top's sign-off run and the project's own checks. While it ran, the pending
+top's sign-off run, where it stopped (Top, below); the project's own checks
+were made after it by ``make -k signoff-checks``. While it ran, the pending
 list was brought to ``648307b`` (a ``git pull`` that changed only
 ``signoff/pending``), before the top's sign-off run read it. ``make handoff``
 ran in the same clone once the final stages were made. A first start of the
@@ -50,7 +51,7 @@ top final stage                8        70 s       1.7 GB
 ============================== ======== ========== =================
 
 The lane's sign-off run took 12 minutes at ``-j 4`` beside the ECO, the
-top's RESULT_TOP_TIME at ``-j 8``.
+top's about 33 minutes at ``-j 8``, most of it in the DRC.
 
 Lane
 ----
@@ -64,7 +65,27 @@ Top
 
 .. code-block:: text
 
-RESULT_TOP_BLOCK
+   SIGNOFF FAIL kps_top (not signed off): 28 passed; failed: record; open: clocks
+     fail record: cell_area_um2 8718.5, recorded as 8531; hold_slack_ns 0.004616, recorded as
+          -0.023663; setup_slack_ns 0.005073, recorded as -0.02842 (the figures of the layout before the ECO)
+   OPEN  clocks: slew/func/TT and slew/shift/TT 62.293 ps (at most 60), u_dealer/deal_data[48]_reg/CLK;
+          1 of 12352 pins over
+
+   again with --record:
+   SIGNOFF OPEN kps_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.005073 hold_slack_ns=0.004616 cell_area_um2=8718.5 power_mw=326.66 wire_length_um=5.1024e+05
+
+The first run is the one that ``make signoff`` made. Its record check
+compares the run's figures with ``runs/signoff.csv``, which still held the
+routed top's before the ECO, so ``make signoff`` stopped there, before its
+own checks. The run was made again with ``--record``, which wrote the new
+figures to ``runs/signoff.csv``, and ``make -k signoff-checks`` followed in
+the same clone. Every other check passed in both runs: slack and slew at SS,
+TT and FF in both modes (setup +5.1 ps at SS, hold +6.4 ps at SS, +6.0 ps at
+TT, +4.6 ps at FF), DRC (2,098 s), LVS, routing, IR drop, power, the port
+registers' clocks and the levels check on the lane's PASS. The one open
+item is the clock slew at TT on one register (``signoff/pending``,
+``runs/kps_top_closure.rst``).
 
 Own checks
 ----------

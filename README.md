@@ -19,7 +19,10 @@ causes. The figures come from one build in a clean clone of this
 repository (`runs/signoff_release.rst`): `make lane-final` and
 `make top-route` at `370af48`, then one `make signoff` at `0701850`, which
 found those stages up to date (their scripts had not changed) and made the
-rest; the pending list it read is that of `648307b`.
+rest; the pending list it read is that of `648307b`. `make signoff` stopped
+at the top's record check, whose recorded figures predated the ECO; the
+top's sign-off run was then made again with `--record`, and the project's
+own checks (`make -k signoff-checks`) after it.
 
 ## Release 1.0
 
@@ -34,7 +37,7 @@ signed off; the hand-off views' manifest is `runs/handoff_manifest.csv`.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane | 1.0 GHz at SS, 5% OCV, both modes | setup +14.2 ps, hold +4.0 ps, SIGNOFF PASS | `make lane-signoff` |
-| clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup +5.1 ps at SS, hold +6.4 ps at SS, +5.0 ps at FF | `make top-signoff` |
+| clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup +5.1 ps at SS, hold +6.4 ps at SS, +6.0 ps at TT, +4.6 ps at FF | `make top-signoff` |
 | slew, top | kit limit 320 ps | 0 pins over at SS, TT and FF | `make top-signoff` |
 | clock pin slew, top | 60 ps at TT | 62.3 ps on one register (`u_dealer/deal_data[48]_reg`), 12,351 pins within | `make top-signoff` |
 | flat timing | both levels, extracted, SS setup, SS and FF hold | func: setup +5.1 ps (SS), hold -0.6 ps (SS, one scan-in port), +2.8 ps (FF); shift: hold +10.9 ps (SS), +7.4 ps (FF); paths across the levels +29.6 ps or more | `make flat-timing` |
