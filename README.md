@@ -31,6 +31,9 @@ Release 1.0 is commit `648307b`, whose build is the one of
 `make handoff` in a clean clone. It ended with only the two misses listed
 under "What is open", so the design is released for integration but not
 signed off; the hand-off views' manifest is `runs/handoff_manifest.csv`.
+The records of that build (this README's figures, `runs/signoff.csv` from the
+`--record` run, `runs/release_paths.txt` and its generator) were committed after it, with no
+change to the design or to any build stage.
 
 ## Targets and results
 
