@@ -223,8 +223,70 @@ set_propagated_clock [all_clocks]
 # the centre of its registers, with the dummy load that the tree builder may
 # hang on it: some were left up to 101 um away, which put 69 ps of wire at
 # SS on a spine slice's leaf.
+# A half can still hold a register far from the rest: one dealer register
+# sat 65 um from the clone above its four neighbours and read 62.3 ps of
+# slew at TT after routing. So each half wider than the limit is split
+# again at the largest gap along its longer side, and each group has a
+# buffer at its own centre.
 set leaf_clones 0
 set leaf_moves 0
+set leaf_splits 0
+set leaf_span_limit [expr {30 * $dbu}]
+proc leaf_span {loads} {
+  set xs [lmap iterm $loads {[$iterm getBBox] xMin}]
+  set ys [lmap iterm $loads {[$iterm getBBox] yMin}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc clone_leaf {buffer loads} {
+  global block leaf_clones
+  set clone [odb::dbInst_create $block [$buffer getMaster] clock_leaf_clone_$leaf_clones]
+  set clone_net [odb::dbNet_create $block clock_leaf_clone_${leaf_clones}_clk]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$buffer findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setPlacementStatus PLACED
+  incr leaf_clones
+  return $clone
+}
+proc place_leaf {buffer loads} {
+  global leaf_span_limit leaf_splits
+  lassign [leaf_span $loads] width height
+  if {[llength $loads] < 2 || $width + $height <= $leaf_span_limit} {
+    $buffer setLocation {*}[centre_of $loads]
+    return
+  }
+  set axis [expr {$width > $height ? 0 : 1}]
+  set ordered [lsort -integer -index 0 [lmap iterm $loads {
+    list [lindex [centre_of [list $iterm]] $axis] $iterm
+  }]]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $ordered]} {incr i} {
+    set gap [expr {[lindex $ordered $i 0] - [lindex $ordered $i-1 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set lower [lmap item [lrange $ordered 0 $cut-1] {lindex $item 1}]
+  set upper [lmap item [lrange $ordered $cut end] {lindex $item 1}]
+  if {[llength $lower] >= [llength $upper]} {
+    set kept $lower
+    set moved $upper
+  } else {
+    set kept $upper
+    set moved $lower
+  }
+  set clone [clone_leaf $buffer $moved]
+  incr leaf_splits
+  place_leaf $buffer $kept
+  place_leaf $clone $moved
+}
 foreach net [$block getNets] {
   set driver NULL
   set loads {}
@@ -273,21 +335,11 @@ foreach net [$block getNets] {
   set first [lmap item [lrange $ordered 0 $half-1] {lindex $item 1}]
   set second [lmap item [lrange $ordered $half end] {lindex $item 1}]
   set buffer [$driver getInst]
-  set clone [odb::dbInst_create $block [$buffer getMaster] clock_leaf_clone_$leaf_clones]
-  set clone_net [odb::dbNet_create $block clock_leaf_clone_${leaf_clones}_clk]
-  $clone_net setSigType CLOCK
-  [$clone findITerm A] connect [[$buffer findITerm A] getNet]
-  [$clone findITerm Y] connect $clone_net
-  foreach iterm $second {
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-  $buffer setLocation {*}[centre_of $first]
-  $clone setLocation {*}[centre_of $second]
-  $clone setPlacementStatus PLACED
-  incr leaf_clones
+  set clone [clone_leaf $buffer $second]
+  place_leaf $buffer $first
+  place_leaf $clone $second
 }
-puts "clock leaves: $leaf_clones split, $leaf_moves centred"
+puts "clock leaves: $leaf_clones clones, $leaf_splits of them for far registers, $leaf_moves centred"
 detailed_placement
 
 # Root next to the clock pin

@@ -45,6 +45,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Input ports' hold, over-constrained in this session only
+# Flat timing counts the port budgets from the mean clock arrival of both
+# levels' registers, which at SS comes about 7 ps before the top's own mean
+# that its SDC counts from. A scan-in path to an ingress register held
+# +6.4 ps at the top and missed flat by 0.6 ps. Here every input's earliest
+# arrival comes port_hold_offset before the SDC's, so that hold repair
+# leaves room for the flat reference. Sign-off and the later stages read
+# the SDC alone.
+set port_hold_offset 10.0
+set port_reference [at_mean_arrival clk]
+set hold_ports [get_ports {rst_n in_tdata* in_tkeep* in_tuser* in_tlast in_tvalid out_ready \
+  scan_in*}]
+set_input_delay {*}$port_reference -min [expr {-$port_hold_offset}] -add_delay $hold_ports
+puts "eco: [llength $hold_ports] inputs held $port_hold_offset ps earlier, from [lindex $port_reference end]"
+
 # Limits and margins
 # Flat insertion delay is judged on the late arrival at SS; the top's own
 # registers are measured here against the limit less a margin for the
@@ -250,12 +265,44 @@ foreach entry [clock_tree_buffers $clock_net 0] {
   }
   lappend clock_moves [list $inst $driver $wire $earliest $latest]
 }
-foreach move $clock_moves {
+# A buffer that clocks registers itself moves only while every one of them
+# stays within clock_reach_limit of it: a leaf 65 um from one of its
+# registers broke the clock slew limit at TT.
+set clock_reach_limit 40.0
+proc farthest_register {inst x y} {
+  global dbu
+  set farthest 0.0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]
+          || [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set distance [expr {double(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $dbu}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  return $farthest
+}
+set candidates $clock_moves
+set clock_moves {}
+foreach move $candidates {
   lassign $move inst driver wire earliest latest
   lassign [[$driver getInst] getLocation] dx dy
   lassign [$inst getLocation] x y
   set nx [expr {($x + $dx) / 2}]
   set ny [expr {($y + $dy) / 2}]
+  set reach [farthest_register $inst $nx $ny]
+  if {$reach > $clock_reach_limit} {
+    eco_report [format "clock buffer %s stays: moved, its farthest register would be %.1f um away" \
+      [$inst getName] $reach]
+    continue
+  }
+  lappend clock_moves $move
   $inst setLocation $nx $ny
   eco_report [format "clock buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f): input wire %.1f ps, registers below %.1f to %.1f ps" \
     [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
