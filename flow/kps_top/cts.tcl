@@ -340,6 +340,32 @@ foreach net [$block getNets] {
   place_leaf $clone $second
 }
 puts "clock leaves: $leaf_clones clones, $leaf_splits of them for far registers, $leaf_moves centred"
+# The farthest register from the buffer that clocks it
+set reach 0
+set reach_pin ""
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  lassign [centre_of [list $output]] x y
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![[[$iterm getInst] getMaster] isBlock]} {
+      lassign [centre_of [list $iterm]] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance > $reach} {
+        set reach $distance
+        set reach_pin "[[$iterm getInst] getName]/CLK"
+      }
+    }
+  }
+}
+puts [format "clock leaves: farthest register %.1f um from its buffer, %s" \
+  [expr {double($reach) / $dbu}] $reach_pin]
 detailed_placement
 
 # Root next to the clock pin
