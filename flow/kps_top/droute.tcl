@@ -3,7 +3,7 @@
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
 source $platform_dir/liberty_suppressions.tcl
-set_thread_count 10
+set_thread_count 14
 
 read_views slow
 load_stage groute
