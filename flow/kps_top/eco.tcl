@@ -58,7 +58,7 @@ set port_reference [at_mean_arrival clk]
 set hold_ports [get_ports {rst_n in_tdata* in_tkeep* in_tuser* in_tlast in_tvalid out_ready \
   scan_in*}]
 set_input_delay {*}$port_reference -min [expr {-$port_hold_offset}] -add_delay $hold_ports
-puts "eco: [llength $hold_ports] inputs held $port_hold_offset ps earlier, from [lindex $port_reference end]"
+puts "eco: [llength $hold_ports] inputs held $port_hold_offset ps earlier, from [get_full_name [lindex $port_reference end]]"
 
 # Limits and margins
 # Flat insertion delay is judged on the late arrival at SS; the top's own
