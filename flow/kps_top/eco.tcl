@@ -265,10 +265,11 @@ foreach entry [clock_tree_buffers $clock_net 0] {
   }
   lappend clock_moves [list $inst $driver $wire $earliest $latest]
 }
-# A buffer that clocks registers itself moves only while every one of them
-# stays within clock_reach_limit of it: a leaf 65 um from one of its
-# registers broke the clock slew limit at TT.
-set clock_reach_limit 40.0
+# A buffer that clocks registers itself moves only so far that every one of
+# them stays within clock_reach_limit of it: a leaf 65 um from one of its
+# registers broke the clock slew limit at TT. Where halfway would take it
+# beyond, it moves the largest tenth of the way that keeps the limit.
+set clock_reach_limit 55.0
 proc farthest_register {inst x y} {
   global dbu
   set farthest 0.0
@@ -294,19 +295,26 @@ foreach move $candidates {
   lassign $move inst driver wire earliest latest
   lassign [[$driver getInst] getLocation] dx dy
   lassign [$inst getLocation] x y
-  set nx [expr {($x + $dx) / 2}]
-  set ny [expr {($y + $dy) / 2}]
-  set reach [farthest_register $inst $nx $ny]
-  if {$reach > $clock_reach_limit} {
-    eco_report [format "clock buffer %s stays: moved, its farthest register would be %.1f um away" \
+  set share 0
+  foreach tenths {5 4 3 2 1} {
+    set nx [expr {$x + ($dx - $x) * $tenths / 10}]
+    set ny [expr {$y + ($dy - $y) * $tenths / 10}]
+    set reach [farthest_register $inst $nx $ny]
+    if {$reach <= $clock_reach_limit} {
+      set share $tenths
+      break
+    }
+  }
+  if {!$share} {
+    eco_report [format "clock buffer %s stays: moved a tenth of the way, its farthest register would be %.1f um away" \
       [$inst getName] $reach]
     continue
   }
   lappend clock_moves $move
   $inst setLocation $nx $ny
-  eco_report [format "clock buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f): input wire %.1f ps, registers below %.1f to %.1f ps" \
-    [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-    [expr {double($nx) / $dbu}] [expr {double($ny) / $dbu}] $wire $earliest $latest]
+  eco_report [format "clock buffer %s moved %d tenths of the way from (%.2f, %.2f) to (%.2f, %.2f): input wire %.1f ps, registers below %.1f to %.1f ps, farthest %.1f um" \
+    [$inst getName] $share [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {double($nx) / $dbu}] [expr {double($ny) / $dbu}] $wire $earliest $latest $reach]
 }
 
 # The moved buffers' nets are estimated from their new places; every other
