@@ -17,7 +17,7 @@ top-backend-force:
 top-cts: $(TOP_BACKEND)/cts.odb
 top-groute: $(TOP_BACKEND)/groute.odb
 top-route: $(TOP_BACKEND)/route.odb
-top-eco: $(TOP_BACKEND)/eco_vt.odb
+top-eco: $(TOP_BACKEND)/eco_hold.odb
 top-final: $(TOP_BACKEND)/final.odb $(TOP_BACKEND)/final.gds top-views
 top-views: $(TOP_BACKEND)/views/kps_top_SS.lib $(TOP_BACKEND)/views/kps_top_TT.lib \
   $(TOP_BACKEND)/views/kps_top_FF.lib
@@ -91,8 +91,18 @@ $(TOP_BACKEND)/eco_vt.odb: $(TOP_BACKEND)/eco_vt.inputs
 	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/eco_vt.log \
 	  flow/kps_top/eco_vt.tcl
 
+# Hold repair of the input ports for the flat reference, routing only the
+# nets that it changes
+$(TOP_BACKEND)/eco_hold.inputs: top-backend-force $(TOP_BACKEND)/eco_vt.odb $(TOP_BACKEND)/eco.spef \
+  flow/kps_top/eco_hold.tcl $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
+	$(top_backend_stamp)
+
+$(TOP_BACKEND)/eco_hold.odb: $(TOP_BACKEND)/eco_hold.inputs
+	DESIGN=kps_top $(TOP_BACKEND_TIME) $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/eco_hold.log \
+	  flow/kps_top/eco_hold.tcl
+
 # Final database, netlist and SPEF
-$(TOP_BACKEND)/final.inputs: top-backend-force $(TOP_BACKEND)/eco_vt.odb flow/kps_top/finish.tcl \
+$(TOP_BACKEND)/final.inputs: top-backend-force $(TOP_BACKEND)/eco_hold.odb flow/kps_top/finish.tcl \
   flow/kps_top/extract.tcl $(TOP_BACKEND_SETUP)
 	$(top_backend_stamp)
 

@@ -32,8 +32,9 @@ foreach corner {slow fast} {
   }
 }
 # The final stage takes the timing ECO's database after its threshold
-# swaps (eco.tcl and eco_vt.tcl, make top-eco).
-load_stage eco_vt
+# swaps and the input ports' hold repair (eco.tcl, eco_vt.tcl and
+# eco_hold.tcl, make top-eco).
+load_stage eco_hold
 
 # Database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
