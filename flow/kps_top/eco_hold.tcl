@@ -11,6 +11,16 @@
 # hold on the routed database, places the new buffers beside their pins
 # with every other cell locked, and routes only the nets that it changed.
 # Sign-off and the later stages read the SDC alone.
+#
+# The timing ECO moved leaf buffers halfway back to their drivers to bring
+# the latest registers within the flat insertion limit. One of them,
+# clkbuf_6_51__f_clk_regs, was left 21 to 46 um from its 20 registers in
+# lane 5's spine slice, which then read 70.3 ps of clock slew at TT
+# (limit 60), 73.0 at SS, and were the latest registers flat (594.3 ps,
+# skew 100.7 ps against 100). A bigger buffer read 67.3 ps: the wire is the
+# cause. Every leaf whose registers read more than leaf_slew_limit at SS is
+# therefore split: a copy of its buffer beside it takes the farther half of
+# its registers, so each net carries half the load.
 
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
@@ -103,9 +113,105 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock leaves with slow edges at their registers
+set leaf_slew_limit 55.0
+set dbu [$block getDbUnitsPerMicron]
+proc pin_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+sta::worst_slack_cmd max
+set split_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]
+        || [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+    set worst [expr {max($worst, [pin_slew $iterm])}]
+  }
+  if {[llength $loads] >= 2 && $worst > $leaf_slew_limit} {
+    lappend split_nets [list $inst $loads $worst]
+  }
+}
+set leaf_splits 0
+foreach entry $split_nets {
+  lassign $entry buffer loads worst
+  lassign [$buffer getLocation] bx by
+  set ordered [lsort -integer -index 0 [lmap iterm $loads {
+    set box [$iterm getBBox]
+    list [expr {abs([$box xMin] - $bx) + abs([$box yMin] - $by)}] $iterm
+  }]]
+  set half [expr {[llength $ordered] / 2}]
+  set far [lmap item [lrange $ordered $half end] {lindex $item 1}]
+  set clone [odb::dbInst_create $block [$buffer getMaster] clock_leaf_split_$leaf_splits]
+  set clone_net [odb::dbNet_create $block clock_leaf_split_${leaf_splits}_clk]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$buffer findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation $bx $by
+  $clone setPlacementStatus PLACED
+  hold_report [format "clock leaf %s split: %d registers, worst slew %.1f ps at SS; %s takes the farther %d" \
+    [$buffer getName] [llength $loads] $worst [$clone getName] [llength $far]]
+  incr leaf_splits
+}
+global_connect
+
+# Parasitics: changed nets from placement, every other net from the SPEF.
+# The estimates follow the edits (EST-0104).
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco.spef
+}
+foreach entry $split_nets {
+  set buffer [lindex $entry 0]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+for {set i 0} {$i < $leaf_splits} {incr i} {
+  est::estimate_parasitic_net [get_nets clock_leaf_split_${i}_clk]
+}
+report_corners "leaves split, inputs held early,"
+foreach entry $split_nets {
+  lassign $entry buffer loads worst
+  set after 0.0
+  foreach iterm $loads {
+    set after [expr {max($after, [pin_slew $iterm])}]
+  }
+  hold_report [format "clock leaf %s: worst slew %.1f ps at SS before, %.1f ps estimated after" \
+    [$buffer getName] $worst $after]
+}
+
+# Setup on estimates, where the split leaves clock their registers earlier
+if {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 < 3.0} {
+  repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  report_corners "setup repaired,"
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -skip_pin_swap \
   -skip_buffer_removal -skip_gate_cloning
