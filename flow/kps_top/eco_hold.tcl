@@ -9,7 +9,7 @@
 # u_ingress/port_tvalid_reg/D +7.3 ps and -6.9 ps at FF. This stage holds
 # every input's earliest arrival that much earlier, plus a margin, repairs
 # hold on the routed database, places the new buffers beside their pins
-# with every other cell locked, and routes only the nets that it changed.
+# with every other cell locked, and routes the layout again from its guides.
 # Sign-off and the later stages read the SDC alone.
 #
 # The timing ECO moved leaf buffers halfway back to their drivers to bring
@@ -25,7 +25,7 @@
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
 source $platform_dir/liberty_suppressions.tcl
-set_thread_count 6
+set_thread_count 14
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -287,5 +287,26 @@ foreach flavour $vt_flavours {
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-detailed_route -output_drc $build_dir/eco_hold_drc.rpt -droute_end_iter 24 -verbose 1
+# The whole layout is routed again from the global route's guides, as in the
+# timing ECO. Its first run here routed only the changed nets, and after
+# two iterations of 18 and 20 minutes over the whole die (557 and then 479
+# markers) the router stopped on DRT-1231, a pin with no access point, at
+# g_lane[4].u_spine/g_entry[0].data[215]_reg/D, a register that this stage
+# did not touch.
+set rerouted 0
+foreach net [$block getNets] {
+  incr rerouted [unroute_net $net]
+}
+hold_report "nets routed again from their guides: $rerouted"
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build_dir/eco_hold_drc.rpt -droute_end_iter 24 \
+  -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set found [regexp -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {[llength $found]} {
+    hold_report "eco_hold: the router stopped on [lindex $found 1], which has no access point"
+  }
+  error "eco_hold: detailed route failed: $message"
+}
 save_stage eco_hold
