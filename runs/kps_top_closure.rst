@@ -164,3 +164,79 @@ about 7 ps earlier than the top registers' own, since the lanes' 36,000
 registers arrive earlier than the top's. The ECO repairs hold with an 8 ps
 margin in the top's own view only; a margin for the input ports equal to
 that offset would close it.
+
+Second build: split leaves, input hold for the flat reference
+-------------------------------------------------------------
+
+The build of ``runs/signoff_rebuild.rst`` carries three changes for the two
+misses above, and one that a first trial of them made necessary.
+
+- Clock tree stage. Each half of a split leaf that still spreads over more
+  than 30 um is split again at the largest gap along its longer side, and
+  every group gets its buffer at its own centre. The stage made 80 leaf
+  copies, 24 of them for such far registers. Its report of the farthest
+  clock pin from its buffer names an ICG's clock input 92.4 um from a
+  buffer of the tree above it; no register is named, since the check takes
+  every clock pin that a buffer drives.
+- Timing ECO, input ports. The hold repair reads every input 10 ps earlier
+  than the SDC, for the flat reference.
+- Timing ECO, leaf moves. A leaf buffer moves toward its driver only so far
+  that its farthest register stays within 55 um. The first trial, with
+  40 um, held back seven of eight moves and left 37 registers over the
+  flat insertion limit (608.4 ps); it was stopped after its first report.
+  At 55 um, six buffers moved halfway and two four tenths of the way, and
+  the latest top register read 584.0 ps on estimates.
+
+Routed and extracted, the ECO and the threshold swaps (56 cells) closed
+setup at SS (+5.2 ps) and hold in the top's own view (+2.8 ps at SS,
++5.6 ps at FF). Two misses came out of that layout, read by a top sign-off
+run that was stopped once it had passed timing, and by the flat sessions:
+
+- Clock slew at TT, 70.3 ps on 18 registers of lane 5's spine slice, and
+  those registers the latest flat (594.3 ps, skew 100.7 ps against 100).
+  All hang on ``clkbuf_6_51__f_clk_regs``, which the ECO moved halfway
+  back to its driver and so left 21 to 46 um from its 20 registers. A
+  session that gave it a BUFx16f or a BUFx24 read 68.9 and 67.3 ps: the
+  wire, not the driver, sets the edge.
+- Flat hold, because the flat reference moved: it is now a lane register
+  whose inputs launch 25.6 ps before the top's own reference at SS and
+  14.2 ps before it at FF. ``scan_in[162]`` held +2.8 ps in the top's view
+  and -22.8 ps flat at SS; ``in_tvalid`` into ``u_ingress/port_tvalid_reg/D``
+  held +7.3 ps and -6.9 ps at FF.
+
+``flow/kps_top/eco_hold.tcl`` (a stage after the threshold swaps, part of
+``make top-eco``) mends both on the routed database and routes only the
+nets that it changes:
+
+- every clock leaf whose registers read more than 55 ps of slew at SS gets
+  a copy of its buffer beside it, which takes the farther half of its
+  registers (two leaves: ``clkbuf_6_51__f_clk_regs``, 73.0 ps, and
+  ``clock_leaf_clone_27``, 58.2 ps);
+- hold is repaired with every scan input held 30 ps early and every other
+  input 16 ps early, with a margin of 4 ps: ten delay cells.
+
+``in_tvalid`` stays outside that repair: its setup at SS leaves 33.3 ps in
+the top's view, and the smallest delay cell costs more. A session that put
+a BUFx2 before its register read +2.7 ps of hold at FF against the offset
+and +4.3 ps of setup at SS, too thin to route on, so it was not made.
+
+Routing only the changed nets, the stage spent two iterations of about
+20 minutes each over the whole die and then stopped on DRT-1231 at
+``g_lane[4].u_spine/g_entry[0].data[215]_reg/D``, a register it had not
+touched, as the timing ECO's first routes had. It now routes the whole
+layout again from the guides, which the timing ECO showed to end clean in
+about an hour; that version has not been run, so neither fix above has a
+routed figure yet. ``in_tvalid`` at FF stays open whatever that run gives.
+
+What the trial showed:
+
+- The split at the tree stage removed the far dealer register, but the
+  ECO's leaf moves can make a new far group: a reach limit on the farthest
+  register does not bound the edge when twenty registers hang at the end
+  of a 21 to 46 um wire. The move and the split belong together in one
+  stage, with the slew measured, not the distance.
+- The flat reference register is chosen anew at every build, and its
+  offset from the top's reference moved from about 7 ps to 25.6 ps at SS.
+  A fixed offset in a repair stage therefore cannot be trusted; the offset
+  must be read from the flat view of the same layout, or the two views
+  must count the top's port budgets from the same register.

@@ -201,6 +201,36 @@ flow reports it.
      - 0 (router)
      - 83,023 um², 80% with the lanes
      - `signoff_release.rst`
+   * - trial: leaves split at the tree stage, detailed route
+     - kps_top
+     - detailed route
+     - -33.6 (extracted)
+     - -168.4
+     - -11.9 (SS)
+     - 0
+     - 0 (router)
+     - 
+     - `signoff_rebuild.rst`
+   * - trial: timing ECO with input hold offset and leaf reach limit, threshold swaps
+     - kps_top
+     - GDS, sign-off stopped in DRC
+     - +5.2
+     - 0.0
+     - +2.8 (SS); flat -22.8 (SS), -6.9 (FF)
+     - 0
+     - 0 (router)
+     - clock slew 70.3 ps at TT on 18 pins; flat skew 100.7 ps
+     - `signoff_rebuild.rst`
+   * - trial: hold ECO stage, changed nets routed alone
+     - kps_top
+     - detailed route, stopped on DRT-1231
+     - 
+     - 
+     - 
+     - 
+     - 479 (router, iteration 1)
+     - 
+     - `signoff_rebuild.rst`
    * - seven lanes, fifth staging entry
      - kps_top
      - bench

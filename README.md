@@ -11,18 +11,21 @@ chunk of every tied key.
 
 ![kps_top as routed: six lanes in two rows with their eight SRAMs each, the spine slices between the rows, the west and east columns of top logic, and the clock tree](runs/kps_top_final.png)
 
-Status: the lane is signed off (SIGNOFF PASS, 29 checks). Every sign-off
-check of the top passes but one: clock slew at TT on a single register,
-62.3 ps against 60 ps. The flat checks pass but for one func hold path at
-SS, -0.6 ps from a scan input. Both misses are listed below with their
-causes. The figures come from one build in a clean clone of this
-repository (`runs/signoff_release.rst`): `make lane-final` and
-`make top-route` at `370af48`, then one `make signoff` at `0701850`, which
-found those stages up to date (their scripts had not changed) and made the
-rest; the pending list it read is that of `648307b`. `make signoff` stopped
-at the top's record check, whose recorded figures predated the ECO; the
-top's sign-off run was then made again with `--record`, and the project's
-own checks (`make -k signoff-checks`) after it.
+Status: the lane is signed off (SIGNOFF PASS, 29 checks). The figures
+below are those of release 1.0 (`648307b`, `runs/signoff_release.rst`):
+every sign-off check of the top passed but one, clock slew at TT on a
+single register, 62.3 ps against 60 ps, and the flat checks passed but for
+one func hold path at SS, -0.6 ps from a scan input.
+
+The flow in this repository has moved on since, and is not yet proven: a trial
+build on 2026-12-23 (`runs/signoff_rebuild.rst`) split far clock leaves at
+the tree stage, held the inputs early in the timing ECO and limited its
+leaf moves. It left 18 registers at 70.3 ps of clock slew at TT, flat hold
+at -22.8 ps (SS) and -6.9 ps (FF) on input ports and flat skew at 100.7 ps.
+The hold ECO stage added for those (`flow/kps_top/eco_hold.tcl`) stopped on
+a router error in its first run and now routes the whole layout from its
+guides; that version has not been run, so `make top-final` at this commit
+has no measured result yet.
 
 ## Release 1.0
 
@@ -37,9 +40,12 @@ change to the design or to any build stage.
 
 ## Targets and results
 
+From the build of release 1.0 (`648307b`); the lane's figures are the same in the trial build.
+
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane | 1.0 GHz at SS, 5% OCV, both modes | setup +14.2 ps, hold +4.0 ps, SIGNOFF PASS | `make lane-signoff` |
+| clock, lane | 1.0 GHz at SS, 5% OCV, both modes | setup +7.0 ps, hold +3.9 ps, SIGNOFF PASS | `make lane-signoff` |
 | clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup +5.1 ps at SS, hold +6.4 ps at SS, +6.0 ps at TT, +4.6 ps at FF | `make top-signoff` |
 | slew, top | kit limit 320 ps | 0 pins over at SS, TT and FF | `make top-signoff` |
 | clock pin slew, top | 60 ps at TT | 62.3 ps on one register (`u_dealer/deal_data[48]_reg`), 12,351 pins within | `make top-signoff` |
@@ -81,17 +87,28 @@ and the seven-lane rate.
 
 Open, each in `signoff/pending` with its figure:
 
-- Clock slew at TT on `u_dealer/deal_data[48]_reg/CLK`, 62.3 ps against
-  60 ps. The clock-tree stage cloned a wide leaf of the dealer's gated
-  clock and left this register 65 um from the clone that drives it and its
-  four neighbours; the ECO's full reroute then lengthened that wire (the
-  pin read 54.6 ps before). The fix is in the tree stage: clone leaves by
-  location, not by count.
-- Flat func hold at SS, -0.6 ps from `scan_in[162]` to
-  `u_ingress/port_data[5]_reg/SI`. The flat view counts the port budgets
-  from the register nearest the mean of both levels' registers, about 7 ps
-  earlier than the top's own reference, where the same path holds +6.4 ps.
-  The ECO's hold margin of 8 ps covers the top's own view only.
+- Clock slew at TT. Release 1.0: `u_dealer/deal_data[48]_reg/CLK`, 62.3 ps
+  against 60 ps, 65 um from the cloned leaf that drives it. The trial
+  build's tree stage splits such leaves again by location, which removed
+  that register from the list, but the timing ECO then moved
+  `clkbuf_6_51__f_clk_regs` halfway back to its driver and left its 20
+  registers 21 to 46 um away: 70.3 ps on 18 of them. A larger buffer reads
+  67.3 ps, so the wire is the cause. The hold ECO stage splits every leaf
+  over 55 ps at SS; it has not been routed.
+- Flat func hold on input ports. Release 1.0: -0.6 ps at SS on
+  `scan_in[162]`. The flat view counts the port budgets from the register
+  nearest the mean of both levels' registers, which is chosen anew at each
+  build: it sat about 7 ps before the top's own reference in release 1.0
+  and 25.6 ps (SS) and 14.2 ps (FF) before it in the trial, where
+  `scan_in[162]` read -22.8 ps at SS and `in_tvalid` into
+  `u_ingress/port_tvalid_reg/D` -6.9 ps at FF. `in_tvalid` has 33.3 ps of
+  setup at SS in the top's view, less than any delay cell costs, so no
+  hold repair can reach it with that offset: the two views must count the
+  top's port budgets from one register.
+- Flat skew: 83.6 ps in release 1.0, 100.7 ps in the trial (limit 100),
+  from the same late leaf in lane 5's spine slice.
+- The hold ECO stage as committed (whole-layout route from the guides)
+  has not been run.
 
 ## Known misses and weaknesses
 
@@ -111,7 +128,8 @@ Open, each in `signoff/pending` with its figure:
   AND-OR tree (`runs/kps_top_closure.rst`).
 - The ECO routes the whole top again from its guides, because routing only
   the changed nets stopped twice on DRT-1231 (a pin with no access point)
-  on registers it had not touched; that costs about an hour.
+  on registers it had not touched; that costs about an hour. The hold ECO
+  stage met the same error and now does the same.
 - Detailed placement of the top moves some cells by up to 47.6 um, because
   global placement keeps other cells out of the spine regions and stops at
   an overflow of 0.25 (`runs/kps_top_closure.rst`).
@@ -121,7 +139,8 @@ Open, each in `signoff/pending` with its figure:
   a reordering inside a chain would pass it.
 - The flat checks count the top's port budgets from the mean of all
   registers of both levels, about 7 ps off the top's own reference
-  register since the ECO (`runs/timing_correlation.rst`).
+  register in release 1.0 and 25.6 ps off in the trial build
+  (`runs/timing_correlation.rst`, `runs/signoff_rebuild.rst`).
 - `rst_n` must arrive within 300 ps of the clock (`runs/kps_top_reset_path.rst`).
 - The SRAM model has only a typical timing view, so SRAM paths carry a 10%
   derate and power and IR figures are estimates.
@@ -137,7 +156,7 @@ Open, each in `signoff/pending` with its figure:
 | `make synth`, `make place` | synthesis and placement of both levels |
 | `make lane-final`, `make lane-signoff` | the lane to GDS with its views, and its sign-off run |
 | `make top-final`, `make top-signoff` | the top to GDS with its views, and its sign-off run |
-| `make top-eco` | the timing ECO on the routed top and its threshold swaps (part of `make top-final`) |
+| `make top-eco` | the timing ECO on the routed top, its threshold swaps and the hold ECO stage on the input ports and far clock leaves (part of `make top-final`) |
 | `make handoff` | hand-off views of both levels, their manifest and read-back checks |
 | `make scan-shift`, `make flat-checks` | the project's own scan, flat timing, clock and share checks (`-fails` targets show each failing on a bad input) |
 | `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, from a clean checkout (about four hours) |
