@@ -223,3 +223,32 @@ The lane port budgets that follow are unchanged: the lane pins are still
 reached at the same point of the trunk, and the top registers' midway mean
 moved by less than 2 ps.
 
+
+Hold ECO build
+~~~~~~~~~~~~~~
+
+The lane's own figures above come from its sign-off run. That run drives
+the lane's clock port through the sign-off's BUFx2 port driver. Behind the
+top's column buffers, the flat view of the same lane reads its flops'
+midway mean 225.3 ps (SS) and 137.8 ps (FF) after the lane pin, 29 and
+13 ps less. The tree stage balances with the sign-off figures, so the lane
+flops came out 36.4 ps (SS) and 20.3 ps (FF) before the top flops, more
+than the "early, never late" margin meant.
+
+The hold ECO stage puts one BUFx4 in front of the lane root, which closes
+most of that gap (``runs/signoff_rebuild.rst``). The lane pins then reach
+286.1 ps at SS on its estimate, 11 ps over the 275.4 ps segment set above.
+The flat figures of that build:
+
+================================================== ================================
+figure (hold ECO build, flat, func)                SS / TT / FF
+================================================== ================================
+insertion delay, latest sink                       589.3 / 449.8 / 372.7 ps
+skew over every flop and SRAM pin                  68.4 / 68.7 / 71.6 ps
+top flops, midway mean (SS, FF)                    511.2 / 312.6 ps
+lane flops, midway mean (SS, FF)                   506.9 / 309.9 ps
+lane flops after their clock net's first cells     229.0 / 139.5 ps, ``make flat-lane-latency-SS``
+================================================== ================================
+
+The latest sink is still a top register of lane 5's spine slice. The
+latest lane flops read 586.3 ps at SS, 8.7 ps inside the insertion limit.

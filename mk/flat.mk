@@ -83,6 +83,11 @@ flat-timing:
 flat-clock-session-%:
 	$(call flat_session,clock_$*,flat_clock,FLAT_CORNER=$* SIGNOFF_MODE=func)
 
+# The lane's clock latency behind the top's tree, which the top's clock
+# balance uses; a measurement, not one of the flat checks.
+flat-lane-latency-%:
+	$(call flat_session,lane_latency_$*,flat_lane_latency,FLAT_CORNER=$* SIGNOFF_MODE=func)
+
 flat-clock:
 	-@$(MAKE) --no-print-directory -k -j 2 $(addprefix flat-clock-session-,$(FLAT_CLOCK_SESSIONS))
 	$(call flat_summary,flat clock insertion delay and skew of $(FLAT_DESIGN),$(FLAT_OUT)/flat_clock.rpt,\

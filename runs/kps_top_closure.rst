@@ -240,3 +240,35 @@ What the trial showed:
   A fixed offset in a repair stage therefore cannot be trusted; the offset
   must be read from the flat view of the same layout, or the two views
   must count the top's port budgets from the same register.
+
+Hold ECO stage, routed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gap between the two references has a cause that the trial had not
+found: the tree stage balances the lane pins with the lane's latency from
+its own sign-off run, where the sign-off's BUFx2 port driver feeds the
+lane's clock root. Behind the top's column buffers the lane flops sit
+29 ps (SS) and 13 ps (FF) earlier than that figure. The lanes therefore
+came out 36.4 ps (SS) and 20.3 ps (FF) before the top flops, and the flat
+reference, pulled toward the lanes' 36216 registers, moved with them.
+
+``eco_hold.tcl`` now delays the lane trunk at its root with one BUFx4
+(the count follows from the estimated gap), besides the leaf splits and
+the input hold repair above. It routes the whole layout again from the
+guides. In that run the router went from 16852 markers to 0 in seven
+iterations (47 min on 14 threads). The layout then passed the top's
+sign-off and every flat check:
+
+- clock slew at TT: 50.9 ps (limit 60);
+- flat insertion: 589.3 ps (limit 595);
+- flat skew: 68.4 ps at SS (limit 100);
+- flat hold: +3.9 ps at FF, inside a lane, and +6.6 ps on ``in_tvalid``.
+
+The lane flops now sit 4.4 ps (SS) and 2.7 ps (FF) before the top flops.
+The record is ``signoff_rebuild.rst``, last section.
+
+The tree stage itself still balances with the sign-off figure. Built from
+the start, it would give the same gap, which this stage then closes. The
+right figure for ``cts.tcl`` is the flat one (``make flat-lane-latency-SS``
+and ``-FF``), but changing it means building the top again from its tree
+stage, and that has not been done.

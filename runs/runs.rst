@@ -231,6 +231,16 @@ flow reports it.
      - 479 (router, iteration 1)
      - 
      - `signoff_rebuild.rst`
+   * - hold ECO stage: lane trunk delay, split leaves, inputs held early, whole layout routed from the guides
+     - kps_top
+     - GDS, sign-off
+     - +4.0
+     - 0.0
+     - +6.0 (FF); flat +3.9 (FF), inputs +6.6 (FF)
+     - 0
+     - 0 (router)
+     - SIGNOFF PASS; clock slew 50.9 ps at TT; flat insertion 589.3 ps, skew 68.4 ps
+     - `signoff_rebuild.rst`
    * - seven lanes, fifth staging entry
      - kps_top
      - bench

@@ -1,12 +1,14 @@
-Trial build with split leaves and input hold offsets
-====================================================
+Rebuild with split leaves, input hold offsets and the hold ECO stage
+=====================================================================
 
 This build tried the fixes for the two misses of release 1.0 (clock slew at
 TT on one dealer register, flat func hold at SS on one scan input) on a new
 machine, with an empty build folder, in the repository's own checkout on
-2026-12-23. It did not reach a full sign-off run: it ended with the hold
-ECO stage stopped by the router, and the design of release 1.0 stays the
-one whose figures the README gives.
+2026-12-23. That day it ended with the hold ECO stage stopped by the
+router. On 2026-12-24 the hold ECO stage, changed to route the whole
+layout from its guides and to delay the lane trunk, was made from the
+databases that this build had left, and the top reached SIGNOFF PASS
+(last section).
 
 ============================ ========== ==========================================
 invocation                   commit     what it made
@@ -21,6 +23,15 @@ invocation                   commit     what it made
                                         final stage, views, GDS; the top's
                                         sign-off run, stopped (below)
 ``make ...eco_hold.odb``     d315d43    the hold ECO stage, stopped by the router
+``make top-final``           554e56a    the hold ECO stage (whole route), final
+                                        stage, views, GDS; no earlier stage was
+                                        made again, since its inputs' content
+                                        was unchanged
+``signoff run`` (top, twice) 554e56a    SIGNOFF FAIL on the stale pending row
+                                        alone, then SIGNOFF PASS with the row
+                                        removed
+``make -k signoff-checks``   554e56a    xcheck, check-targets, scan-shift,
+                                        flat-checks: all pass
 ============================ ========== ==========================================
 
 The lane's scripts are the same at every commit of the table, and its sign-off figures equal the
@@ -45,6 +56,9 @@ top timing ECO                 11       58 min     19.4 GB
 top threshold swaps            8        57 s       1.6 GB
 top final stage                8        70 s       1.7 GB
 top hold ECO (stopped)         6        45 min     17.5 GB
+top hold ECO, whole route      14       50 min     21.4 GB
+top final stage, after it      8        68 s       1.7 GB
+top sign-off run               -j 8     35 min
 ============================== ======== ========== =================
 
 The lane's route ran beside the CI test command for its first minutes.
@@ -117,3 +131,89 @@ changed nets:
 
 The stage now routes the whole layout again from its guides, as the timing
 ECO does (``241fd02``). That version has not been run.
+
+Hold ECO stage, routed, and sign-off (2026-12-24)
+-------------------------------------------------
+
+Before the run, two sessions read the trial's layout. A what-if session on
+the threshold swaps' database and the ECO's SPEF (the top's view, with the
+lane views) put the top flops' midway mean at 516.5 ps (SS) and 315.3 ps
+(FF), and the lane pins' mean at 254.9 and 157.3 ps. A flat session on
+the trial's final netlists and SPEF put the lane flops' midway mean at
+480.1 ps (SS) and 295.0 ps (FF), 225.3 and 137.8 ps after the lane pins:
+
+- The tree stage (``cts.tcl``) balances the lane pins with a lane latency
+  of 254.6 ps (SS) and 151.1 ps (FF), taken from the lane's sign-off run.
+  That run drives the lane's clock port through the sign-off's BUFx2 port
+  driver, which the lane never sees behind the top's column buffers: the
+  figure is 29 ps (SS) and 13 ps (FF) too high.
+- So the lane flops came out 36.4 ps (SS) and 20.3 ps (FF) before the top
+  flops. The flat reference register, nearest the mean of 36216 lane and
+  12352 top registers, launched the inputs 27.1 and 15.1 ps before the top's
+  own reference. That is the gap behind the flat hold misses.
+
+``eco_hold.tcl`` at ``554e56a`` therefore also puts BUFx4 delays in front of
+``lane_clock_root``. It adds as many as keep the lane flops' estimated mean
+(lane pins plus 225.3 and 137.8 ps) before the top flops' mean at both
+corners, with the step taken from the ingress port tree's chain of the same
+cell. Its report (``build/kps_top/eco_hold.rpt``), on the ECO's SPEF and
+placement estimates for the changed nets:
+
+.. code-block:: text
+
+   inputs held early from g_lane[4].u_spine/g_entry[2].data[85]_reg/CLK: 176 scan inputs by 30.0 ps, 301 others by 16.0 ps
+   before the lane delay, slow: top flops' mean 516.5 ps, lane pins' 254.9 ps, lane flops' estimate 480.2 ps, 36.3 ps before the top flops
+   before the lane delay, fast: top flops' mean 315.3 ps, lane pins' 157.3 ps, lane flops' estimate 295.1 ps, 20.2 ps before the top flops
+   lane delay: 1 buffers of 25.6 ps (SS) and 14.6 ps (FF) in front of lane_clock_root
+   clock leaf clkbuf_6_51__f_clk_regs split: 20 registers, worst slew 73.0 ps at SS; clock_leaf_split_0 takes the farther 10
+   clock leaf clock_leaf_clone_27 split: 7 registers, worst slew 58.2 ps at SS; clock_leaf_split_1 takes the farther 4
+   lane delay added, slow: ... lane flops' estimate 511.4 ps, 3.4 ps before the top flops
+   lane delay added, fast: ... lane flops' estimate 311.8 ps, 2.1 ps before the top flops
+   clock leaf clkbuf_6_51__f_clk_regs: worst slew 73.0 ps at SS before, 40.8 ps estimated after
+   clock leaf clock_leaf_clone_27: worst slew 58.2 ps at SS before, 31.1 ps estimated after
+   repaired, inputs held early, slow hold: worst slack 5.9 ps; fast hold -8.0 ps (in_tvalid, against the 16 ps offset)
+   cells added 12, resized 0; cells moved 0: 9 HB4xp67, 2 leaf buffers, 1 lane delay
+   nets routed again from their guides: 48894
+   [INFO DRT-0199]   Number of violations = 16852, 2169, 1355, 31, 4, 4, 0 (iterations 0 to 6, 47 min)
+
+The final stage read setup +4.0 ps and hold +6.0 ps in the top's view.
+
+The first top sign-off run on that layout (``signoff run``, -j 8) passed every
+check but clocks. Clocks failed on one item only: the pending row
+``kps_top:clocks`` had nothing left under it. Its figures:
+
+.. code-block:: text
+
+   slack: setup/func/SS +3.992 ps; hold/func SS +12.5, TT +9.6, FF +6.0 ps; shift alike
+   clocks: slew/func/TT 50.888 ps (at most 60), g_lane[5].u_spine/stage_free_reg/CLK; 0 of 12352 pins over
+           port_skew SS 20.9, TT 21.5, FF 28.5 ps (at most 50); clock_skew 64.5 ps over the top's registers
+   electrical: 0 pins over at every corner; worst slew 317.1 ps at SS (limit 320)
+   drc: 258 rules, pass; lvs, routing: 0 shorts, 0 opens; ir: VDD 1.09%, VSS 1.05% (at most 2.2%)
+   power: 326.8 mW at TT in the workload run; goals: 4.0128 GB/s per lane, die 1.0458e+05 um2
+   SIGNOFF FAIL kps_top (not signed off): 29 passed; failed: clocks
+
+The flat checks on the same layout (``make -k signoff-checks``,
+``build/flat_checks``):
+
+.. code-block:: text
+
+   SS func: setup +4.0 ps, hold +11.9 ps; SS shift: hold +16.6 ps
+   FF func: hold +3.9 ps (a lane's queue to its SRAM, as in the lane's own run); FF shift: hold +7.2 ps
+   across the levels: top to lane setup +247.0, hold +185.0 (SS) and +78.1 ps (FF);
+                      lane to top setup +481.7, hold +119.9 (SS) and +44.5 ps (FF)
+   clock SS: insertion 589.3 ps at g_lane[5].u_spine/write_select[2]_reg/CLK, skew 68.4 ps
+   clock TT: insertion 449.8 ps, skew 68.7 ps; clock FF: insertion 372.7 ps, skew 71.6 ps
+   hold buffers: 3338.7 of 37853.3 um2, 8.82% (limit 10%); SLVT 0% at both levels
+   flat-checks: PASS
+
+A flat session of its own (``scripts/flat/flat_lane_latency.tcl``, new, run
+by hand with the flat checks' settings; ``make flat-lane-latency-SS`` and
+``-FF`` run it) now reads the lane flops 4.4 ps (SS) and 2.7 ps (FF)
+before the top flops, and 229.0 and 139.5 ps after the first cells on each
+lane's clock net. The input ports' worst flat hold is +27.7 ps at SS
+(``scan_in[171]``) and +6.6 ps at FF (``in_tvalid`` into
+``u_ingress/port_tvalid_reg/D``), from a what-if flat session that timed
+only the paths from the inputs.
+
+With the row removed, a second full run of the top's sign-off on the same
+layout read SIGNOFF PASS (see the README's table).

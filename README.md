@@ -11,21 +11,21 @@ chunk of every tied key.
 
 ![kps_top as routed: six lanes in two rows with their eight SRAMs each, the spine slices between the rows, the west and east columns of top logic, and the clock tree](runs/kps_top_final.png)
 
-Status: the lane is signed off (SIGNOFF PASS, 29 checks). The figures
-below are those of release 1.0 (`648307b`, `runs/signoff_release.rst`):
-every sign-off check of the top passed but one, clock slew at TT on a
-single register, 62.3 ps against 60 ps, and the flat checks passed but for
-one func hold path at SS, -0.6 ps from a scan input.
+Status: both levels are signed off. `kps_lane` reads SIGNOFF PASS (29
+checks) and `kps_top` reads SIGNOFF PASS (30 checks, its levels check on
+the lane's PASS). Every flat check passes, and so do the scan shift and the
+four-state reset simulation. The figures below come from the build recorded
+in `runs/signoff_rebuild.rst`, made by `make` in this repository's checkout
+from an empty build folder on 2026-12-23 and 2026-12-24, and signed off at
+commit COMMIT. The stages' inputs are the same at that commit as at the
+ones that made them, so `make` there rebuilds none of them.
 
-The flow in this repository has moved on since, and is not yet proven: a trial
-build on 2026-12-23 (`runs/signoff_rebuild.rst`) split far clock leaves at
-the tree stage, held the inputs early in the timing ECO and limited its
-leaf moves. It left 18 registers at 70.3 ps of clock slew at TT, flat hold
-at -22.8 ps (SS) and -6.9 ps (FF) on input ports and flat skew at 100.7 ps.
-The hold ECO stage added for those (`flow/kps_top/eco_hold.tcl`) stopped on
-a router error in its first run and now routes the whole layout from its
-guides; that version has not been run, so `make top-final` at this commit
-has no measured result yet.
+Release 1.0 (`648307b`) had two misses: clock slew at TT on one register
+(62.3 ps against 60 ps) and one flat func hold path at SS (-0.6 ps, a scan
+input). Since then the tree stage splits far clock leaves, and a hold ECO
+stage (`flow/kps_top/eco_hold.tcl`) runs after the timing ECO. That stage
+splits the leaves left slow, delays the lane trunk at its root and holds
+the inputs early for hold repair. Then it routes the whole layout again.
 
 ## Release 1.0
 
@@ -40,22 +40,22 @@ change to the design or to any build stage.
 
 ## Targets and results
 
-From the build of release 1.0 (`648307b`); the lane's figures are the same in the trial build.
+From the build signed off at COMMIT (`runs/signoff_rebuild.rst`). The lane's figures are the same as in release 1.0.
 
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane | 1.0 GHz at SS, 5% OCV, both modes | setup +7.0 ps, hold +3.9 ps, SIGNOFF PASS | `make lane-signoff` |
-| clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup +5.1 ps at SS, hold +6.4 ps at SS, +6.0 ps at TT, +4.6 ps at FF | `make top-signoff` |
+| clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup +4.0 ps at SS, hold +12.5 ps at SS, +9.6 ps at TT, +6.0 ps at FF, SIGNOFF PASS | `make top-signoff` |
 | slew, top | kit limit 320 ps | 0 pins over at SS, TT and FF | `make top-signoff` |
-| clock pin slew, top | 60 ps at TT | 62.3 ps on one register (`u_dealer/deal_data[48]_reg`), 12,351 pins within | `make top-signoff` |
-| flat timing | both levels, extracted, SS setup, SS and FF hold | func: setup +5.1 ps (SS), hold -0.6 ps (SS, one scan-in port), +2.8 ps (FF); shift: hold +10.9 ps (SS), +7.4 ps (FF); paths across the levels +29.6 ps or more | `make flat-timing` |
-| insertion delay | 595 ps flat | 589.1 ps at SS, 449.6 ps at TT, 376.0 ps at FF | `make flat-clock` |
-| skew | 100 ps flat, SRAM pins included | 83.6 ps at SS, 77.5 ps at TT, 77.6 ps at FF | `make flat-clock` |
-| hold buffers | 10% of cell area, flat | 8.88% | `make hold-buffer-share` |
+| clock pin slew, top | 60 ps at TT | 50.9 ps at worst (`g_lane[5].u_spine/stage_free_reg`), 0 of 12,352 pins over | `make top-signoff` |
+| flat timing | both levels, extracted, SS setup, SS and FF hold | func: setup +4.0 ps (SS), hold +11.9 ps (SS), +3.9 ps (FF); shift: hold +16.6 ps (SS), +7.2 ps (FF); paths across the levels +44.5 ps or more | `make flat-timing` |
+| insertion delay | 595 ps flat | 589.3 ps at SS, 449.8 ps at TT, 372.7 ps at FF | `make flat-clock` |
+| skew | 100 ps flat, SRAM pins included | 68.4 ps at SS, 68.7 ps at TT, 71.6 ps at FF | `make flat-clock` |
+| hold buffers | 10% of cell area, flat | 8.82% | `make hold-buffer-share` |
 | SLVT share | 25% of cells per level | 0% at both levels | `make slvt-share` |
-| IR drop | 3% (0.8% lane, 2.2% top) | both levels pass their sign-off limits | `make lane-signoff`, `make top-signoff` |
-| power | | lane 51.6 mW in the workload (estimate: typical-only SRAM view) | `make lane-signoff` |
+| IR drop | 3% (0.8% lane, 2.2% top) | top 1.09% (VDD), 1.05% (VSS); the lane passes its limit | `make lane-signoff`, `make top-signoff` |
+| power | | lane 51.6 mW, top with six lanes 326.8 mW at TT in the workload (estimates: typical-only SRAM view) | `make lane-signoff`, `make top-signoff` |
 | sustained ingress | 3.94 GB/s per lane | 4.00 GB/s per lane at 6 lanes; 4.00 at 7 and 8 lanes | bench `+test=workload`, `make bench-lanes` |
 | cells | about 205,000, 6 to 8 lanes | 204,286 at `LANES` = 6 after synthesis | `make synth` |
 | lane outline | near square, 54% starting utilization | 110.592 x 111.78 um, 53.8% | `make check-targets` |
@@ -74,41 +74,33 @@ made, with its reason: at `LANES` = 7 the top takes a fifth staging entry
 
 ## What is closed and what is open
 
-Closed: the specification, the full-size RTL of both levels, the
-self-checking testbench (13 runs) with mutants and coverage in CI, the
-four-state reset simulation, constraints for both modes, the lane through GDS
-and its SIGNOFF PASS, the top through detailed route with no marker, its
-timing ECO (`runs/kps_top_closure.rst`), its assembled GDS, and every top
-sign-off check but the one below: setup, hold and slew at every corner,
-DRC, LVS, routing, IR drop and the port registers' clocks. Also closed: flat
-insertion delay and skew, the scan shift of every chain, the flat
-hold-buffer and SLVT shares, the hand-off views and their read-back checks,
-and the seven-lane rate.
+Closed:
+- the specification and the full-size RTL of both levels;
+- the self-checking testbench (13 runs), with mutants and coverage in CI;
+- the four-state reset simulation;
+- constraints for both modes;
+- the lane through GDS, and its SIGNOFF PASS;
+- the top through detailed route with no marker, its timing ECO, threshold
+  swaps and hold ECO (`runs/kps_top_closure.rst`), its assembled GDS, and
+  its SIGNOFF PASS;
+- the flat checks: timing in both modes, insertion delay and skew, and the
+  hold-buffer and SLVT shares;
+- the scan shift of every chain;
+- the hand-off views of release 1.0 and their read-back checks;
+- the seven-lane rate.
 
-Open, each in `signoff/pending` with its figure:
+`signoff/pending` is empty.
 
-- Clock slew at TT. Release 1.0: `u_dealer/deal_data[48]_reg/CLK`, 62.3 ps
-  against 60 ps, 65 um from the cloned leaf that drives it. The trial
-  build's tree stage splits such leaves again by location, which removed
-  that register from the list, but the timing ECO then moved
-  `clkbuf_6_51__f_clk_regs` halfway back to its driver and left its 20
-  registers 21 to 46 um away: 70.3 ps on 18 of them. A larger buffer reads
-  67.3 ps, so the wire is the cause. The hold ECO stage splits every leaf
-  over 55 ps at SS; it has not been routed.
-- Flat func hold on input ports. Release 1.0: -0.6 ps at SS on
-  `scan_in[162]`. The flat view counts the port budgets from the register
-  nearest the mean of both levels' registers, which is chosen anew at each
-  build: it sat about 7 ps before the top's own reference in release 1.0
-  and 25.6 ps (SS) and 14.2 ps (FF) before it in the trial, where
-  `scan_in[162]` read -22.8 ps at SS and `in_tvalid` into
-  `u_ingress/port_tvalid_reg/D` -6.9 ps at FF. `in_tvalid` has 33.3 ps of
-  setup at SS in the top's view, less than any delay cell costs, so no
-  hold repair can reach it with that offset: the two views must count the
-  top's port budgets from one register.
-- Flat skew: 83.6 ps in release 1.0, 100.7 ps in the trial (limit 100),
-  from the same late leaf in lane 5's spine slice.
-- The hold ECO stage as committed (whole-layout route from the guides)
-  has not been run.
+Open:
+- The hand-off views and the release record (`runs/signoff_release.rst`,
+  `runs/handoff_manifest.csv`) are still those of release 1.0. `make
+  handoff` has not been run on this build.
+- The tree stage is not fixed at its cause. It balances the lane pins with
+  the lane's latency from the lane's own sign-off run, and that figure
+  counts the sign-off's port driver. The hold ECO stage corrects the
+  balance on the routed layout (see below). Putting the flat figure in
+  `flow/kps_top/cts.tcl` means building the top again from its tree stage,
+  which has not been done.
 
 ## Known misses and weaknesses
 
@@ -126,10 +118,10 @@ Open, each in `signoff/pending` with its figure:
   low-threshold swaps in the ECO, not by a change of structure: the read
   select still fans out through 32 chunk selects of 32 bits each into one
   AND-OR tree (`runs/kps_top_closure.rst`).
-- The ECO routes the whole top again from its guides, because routing only
-  the changed nets stopped twice on DRT-1231 (a pin with no access point)
-  on registers it had not touched; that costs about an hour. The hold ECO
-  stage met the same error and now does the same.
+- The timing ECO and the hold ECO each route the whole top again from its
+  guides, because routing only the changed nets stopped on DRT-1231 (a pin
+  with no access point) on registers they had not touched. Each route
+  takes about 50 minutes on 14 threads.
 - Detailed placement of the top moves some cells by up to 47.6 um, because
   global placement keeps other cells out of the spine regions and stops at
   an overflow of 0.25 (`runs/kps_top_closure.rst`).
@@ -137,10 +129,27 @@ Open, each in `signoff/pending` with its figure:
   (`runs/kps_top_crash.rst`).
 - The scan shift simulation is zero-delay and checks length and polarity, so
   a reordering inside a chain would pass it.
-- The flat checks count the top's port budgets from the mean of all
-  registers of both levels, about 7 ps off the top's own reference
-  register in release 1.0 and 25.6 ps off in the trial build
-  (`runs/timing_correlation.rst`, `runs/signoff_rebuild.rst`).
+- The flat checks count the top's port budgets from the register nearest
+  the mean of all registers of both levels. The top's sign-off counts them
+  from its own registers' mean. How far apart the two are follows the
+  lanes' balance against the top flops: about 7 ps in release 1.0, 27.1 ps
+  (SS) in the trial build, and 4.4 ps (SS) and 2.7 ps (FF) now, after the
+  hold ECO's lane trunk delay (`runs/timing_correlation.rst`,
+  `runs/signoff_rebuild.rst`).
+- The lane's latency that the tree stage balances with (254.6 ps at SS,
+  151.1 ps at FF) comes from the lane's sign-off run. That run counts the
+  sign-off's BUFx2 port driver, which makes the figure 29 ps (SS) and 13 ps
+  (FF) higher than the lane behind the top's tree. The hold ECO closes the
+  gap with one BUFx4 in front of the lane trunk. The figures it uses come
+  from a flat session of the trial build (`make flat-lane-latency-SS`
+  measures them).
+- Margins are thin in places:
+  - flat insertion is 589.3 ps against 595 ps, and the latest lane flops
+    read 586.3 ps;
+  - the top's setup at SS is +4.0 ps;
+  - `in_tvalid` into `u_ingress/port_tvalid_reg/D` holds +6.6 ps flat at
+    FF. Its 33 ps of setup at SS leaves no room for a delay cell, so the
+    hold ECO could not repair it against its 16 ps offset.
 - `rst_n` must arrive within 300 ps of the clock (`runs/kps_top_reset_path.rst`).
 - The SRAM model has only a typical timing view, so SRAM paths carry a 10%
   derate and power and IR figures are estimates.
