@@ -18,8 +18,10 @@ signoff-levels:
 signoff-checks: xcheck check-targets check-targets-top scan-shift flat-checks
 
 # Short excerpts of the sign-off runs' worst paths and of the congestion
-# tables, for runs/
+# tables, for runs/: release 1.0's are in release_paths.txt, the latest
+# build's in signoff_paths.txt
+EXCERPTS ?= runs/signoff_paths.txt
 .PHONY: release-excerpts
 release-excerpts:
-	python3 scripts/release_excerpts.py --build build --output runs/release_paths.txt \
+	python3 scripts/release_excerpts.py --build build --output $(EXCERPTS) \
 	  --title "worst paths and congestion of the build at $$(git rev-parse --short HEAD)"

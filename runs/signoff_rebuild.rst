@@ -27,11 +27,13 @@ invocation                   commit     what it made
                                         stage, views, GDS; no earlier stage was
                                         made again, since its inputs' content
                                         was unchanged
-``signoff run`` (top, twice) 554e56a    SIGNOFF FAIL on the stale pending row
-                                        alone, then SIGNOFF PASS with the row
-                                        removed
+``signoff run`` (top)        554e56a    SIGNOFF FAIL on the stale pending row
+                                        alone
 ``make -k signoff-checks``   554e56a    xcheck, check-targets, scan-shift,
                                         flat-checks: all pass
+``make signoff``             81661d3    no stage made again; SIGNOFF PASS
+                                        kps_lane (29 checks) and kps_top (30),
+                                        then the project's checks, all pass
 ============================ ========== ==========================================
 
 The lane's scripts are the same at every commit of the table, and its sign-off figures equal the
@@ -215,5 +217,14 @@ lane's clock net. The input ports' worst flat hold is +27.7 ps at SS
 ``u_ingress/port_tvalid_reg/D``), from a what-if flat session that timed
 only the paths from the inputs.
 
-With the row removed, a second full run of the top's sign-off on the same
-layout read SIGNOFF PASS (see the README's table).
+With the row removed, ``make signoff`` at ``81661d3`` made no stage again,
+since every stage's inputs were unchanged, and read:
+
+.. code-block:: text
+
+   SIGNOFF PASS kps_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   XCHECK PASS; check-targets and check-targets-top: every line PASS
+   SCAN SHIFT PASS: lane, 24 chains, longest 252 flops; top, 176 chains, longest 386 flops
+   flat-checks: PASS (the same figures as above)
+

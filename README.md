@@ -14,11 +14,13 @@ chunk of every tied key.
 Status: both levels are signed off. `kps_lane` reads SIGNOFF PASS (29
 checks) and `kps_top` reads SIGNOFF PASS (30 checks, its levels check on
 the lane's PASS). Every flat check passes, and so do the scan shift and the
-four-state reset simulation. The figures below come from the build recorded
-in `runs/signoff_rebuild.rst`, made by `make` in this repository's checkout
-from an empty build folder on 2026-12-23 and 2026-12-24, and signed off at
-commit COMMIT. The stages' inputs are the same at that commit as at the
-ones that made them, so `make` there rebuilds none of them.
+four-state reset simulation. The figures below come from one `make signoff`
+at commit `81661d3` (`runs/signoff_rebuild.rst`). It ran on a build that
+`make` had made in this repository's checkout from an empty build folder,
+over several runs on 2026-12-23 and 2026-12-24. Every stage's inputs are
+the same at that commit as at the commit that made it, so `make signoff`
+rebuilt none of them. No single `make signoff` from an empty build folder
+has been run on this flow.
 
 Release 1.0 (`648307b`) had two misses: clock slew at TT on one register
 (62.3 ps against 60 ps) and one flat func hold path at SS (-0.6 ps, a scan
@@ -40,7 +42,7 @@ change to the design or to any build stage.
 
 ## Targets and results
 
-From the build signed off at COMMIT (`runs/signoff_rebuild.rst`). The lane's figures are the same as in release 1.0.
+From the build signed off at `81661d3` (`runs/signoff_rebuild.rst`). The lane's figures are the same as in release 1.0.
 
 
 | target | specification | measured | run |
@@ -169,7 +171,7 @@ Open:
 | `make handoff` | hand-off views of both levels, their manifest and read-back checks |
 | `make scan-shift`, `make flat-checks` | the project's own scan, flat timing, clock and share checks (`-fails` targets show each failing on a bad input) |
 | `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, from a clean checkout (about four hours) |
-| `make release-excerpts` | short excerpts of the worst paths and congestion for `runs/` |
+| `make release-excerpts` | short excerpts of the worst paths and congestion for `runs/` (`runs/signoff_paths.txt`) |
 
 Tools: the `signoff` command of this machine (the project's sign-off),
 OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout,
