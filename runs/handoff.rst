@@ -235,4 +235,16 @@ views, wrote the SDC of each mode and the manifest, and all read-back checks
 passed: the LEF and
 GDS of each level, the six lane instances at their floorplan places, and
 the top's Liberty views against its SDC at SS, TT and FF. The manifest of
-that run is ``runs/handoff_manifest.csv``.
+that run is ``runs/handoff_manifest.csv`` at ``648307b``.
+
+Release 1.1
+-----------
+
+``make handoff`` ran in the repository's checkout at commit ``e279e90``, with
+no local change, on the build that ``make signoff`` at ``81661d3`` had signed
+off (``runs/signoff_rebuild.rst``). Every back-end target it depends on was
+up to date, so no stage ran. It copied the views, wrote the SDC of each mode
+and the manifest, and every read-back check passed (``handoff-check:
+PASS``). ``make handoff-check-fails`` then passed: each of its 8 bad inputs
+failed its check. The manifest of that run is ``runs/handoff_manifest.csv``;
+release 1.0's is in that file at ``648307b``.

@@ -29,16 +29,23 @@ stage (`flow/kps_top/eco_hold.tcl`) runs after the timing ECO. That stage
 splits the leaves left slow, delays the lane trunk at its root and holds
 the inputs early for hold repair. Then it routes the whole layout again.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `648307b`, whose build is the one of
+Release 1.1 is commit `e279e90`, and it is signed off. Its build is the
+one that `make signoff` at `81661d3` read (`runs/signoff_rebuild.rst`).
+`e279e90` changes only records, so `make` rebuilds none of its stages.
+`make handoff` at `e279e90` wrote its hand-off views. Their manifest is
+`runs/handoff_manifest.csv`, and every read-back check passes (`make
+handoff-check`, `make handoff-check-fails`). Its worst-path and congestion
+excerpts are in `runs/signoff_paths.txt`. Its figures stay within 2% of
+the recorded ones (`runs/signoff.csv`, the sign-off's record check), so the
+record was not written again.
+
+Release 1.0 was commit `648307b`, whose build is the one of
 `runs/signoff_release.rst`, made on 2026-12-23 by `make signoff` and
-`make handoff` in a clean clone. It ended with only the two misses listed
-under "What is open", so the design is released for integration but not
-signed off; the hand-off views' manifest is `runs/handoff_manifest.csv`.
-The records of that build (this README's figures, `runs/signoff.csv` from the
-`--record` run, `runs/release_paths.txt` and its generator) were committed after it, with no
-change to the design or to any build stage.
+`make handoff` in a clean clone. It was released for integration but not
+signed off, with two misses. Its records are `runs/signoff_release.rst`,
+`runs/release_paths.txt` and, at that commit, `runs/handoff_manifest.csv`.
 
 ## Targets and results
 
@@ -88,15 +95,15 @@ Closed:
 - the flat checks: timing in both modes, insertion delay and skew, and the
   hold-buffer and SLVT shares;
 - the scan shift of every chain;
-- the hand-off views of release 1.0 and their read-back checks;
+- the hand-off views of release 1.1 and their read-back checks;
 - the seven-lane rate.
 
 `signoff/pending` is empty.
 
 Open:
-- The hand-off views and the release record (`runs/signoff_release.rst`,
-  `runs/handoff_manifest.csv`) are still those of release 1.0. `make
-  handoff` has not been run on this build.
+- No single `make signoff` from an empty build folder has been run on this
+  flow: the build of release 1.1 was made over several `make` runs (see
+  Status).
 - The tree stage is not fixed at its cause. It balances the lane pins with
   the lane's latency from the lane's own sign-off run, and that figure
   counts the sign-off's port driver. The hold ECO stage corrects the
