@@ -1,5 +1,5 @@
 Hand-off views of both levels, first run
-=======================================
+========================================
 
 This run wrote the hand-off views of ``kps_lane`` and ``kps_top`` into
 ``build/handoff/`` and read them back with ``make handoff-check``. It used
