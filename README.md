@@ -174,10 +174,11 @@ Open:
 | `make synth`, `make place` | synthesis and placement of both levels |
 | `make lane-final`, `make lane-signoff` | the lane to GDS with its views, and its sign-off run |
 | `make top-final`, `make top-signoff` | the top to GDS with its views, and its sign-off run |
-| `make top-eco` | the timing ECO on the routed top, its threshold swaps and the hold ECO stage on the input ports and far clock leaves (part of `make top-final`) |
+| `make top-eco` | the timing ECO on the routed top, its threshold swaps and the hold ECO stage on the input ports, slow clock leaves and the lane trunk (part of `make top-final`) |
 | `make handoff` | hand-off views of both levels, their manifest and read-back checks |
 | `make scan-shift`, `make flat-checks` | the project's own scan, flat timing, clock and share checks (`-fails` targets show each failing on a bad input) |
-| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, from a clean checkout (about four hours) |
+| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, from a clean checkout (about five hours by the stage times in `runs/signoff_rebuild.rst`) |
+| `make flat-lane-latency-SS`, `-FF` | the lane's clock latency behind the top's tree, flat, and the lanes' balance against the top flops (a measurement, no check) |
 | `make release-excerpts` | short excerpts of the worst paths and congestion for `runs/` (`runs/signoff_paths.txt`) |
 
 Tools: the `signoff` command of this machine (the project's sign-off),
