@@ -149,9 +149,11 @@ Open:
   151.1 ps at FF) comes from the lane's sign-off run. That run counts the
   sign-off's BUFx2 port driver, which makes the figure 29 ps (SS) and 13 ps
   (FF) higher than the lane behind the top's tree. The hold ECO closes the
-  gap with one BUFx4 in front of the lane trunk. The figures it uses come
-  from a flat session of the trial build (`make flat-lane-latency-SS`
-  measures them).
+  gap with one BUFx4 in front of the lane trunk. The figures it uses
+  (225.3 and 137.8 ps after the lane pin) come from a what-if flat session
+  on the trial build. `make flat-lane-latency-SS` and `-FF` measure the
+  same latency from the first cells on the lane's clock net: 229.0 and
+  139.5 ps on this build.
 - Margins are thin in places:
   - flat insertion is 589.3 ps against 595 ps, and the latest lane flops
     read 586.3 ps;
