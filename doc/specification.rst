@@ -95,6 +95,13 @@ E+3  the framer's credit counter sees the free entry
 E+4  the framer deals the next beat on that credit
 ==== ==========================================================
 
+The serializer picks each chunk one cycle ahead. A register of one bit per
+staging slot (``chunk_select``) holds the head entry's lowest unsent chunk and
+drives only the read multiplexer into ``ing_data``, so the decode of the masks
+and the sent chunks lies in the cycle before and the edges above stay as they
+are. The testbench decodes the masks again and compares in every cycle with a
+valid head entry.
+
 A credit comes back for reuse four edges after it was spent, so
 ``STAGE_DEPTH`` is four entries per lane. With three, a lane takes three beats
 in four cycles, which at eight lanes cuts the rate with 4-byte keys by a

@@ -84,6 +84,31 @@ bench-checker: $(BENCH_DIR)/kps_top/Vkps_tb
 	  echo "bench-checker: FAIL, the corrupted word was not caught"; exit 1; \
 	fi
 
+# The spine probe must fail on a copy of the spine that selects again the
+# chunk it has just sent.
+PROBE_FAILS_DIR := $(BENCH_DIR)/probe_fails
+
+$(PROBE_FAILS_DIR)/kps_top_spine.sv: rtl/kps_top_spine.sv
+	@mkdir -p $(@D)
+	sed 's/mask_next & ~(sent | pick)/mask_next \& ~sent/' $< > $@
+	@! cmp -s $< $@ || { rm -f $@; echo "bench-probe-fails: no 'mask_next & ~(sent | pick)' found in $<"; exit 1; }
+
+$(PROBE_FAILS_DIR)/Vkps_tb: $(PROBE_FAILS_DIR)/kps_top_spine.sv $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+	$(BENCH_VERILATOR) -Mdir $(@D) $(BENCH_MODELS) \
+	  $(filter-out rtl/kps_top_spine.sv,$(BENCH_RTL)) $(PROBE_FAILS_DIR)/kps_top_spine.sv $(BENCH_TB) > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-probe-fails: $(PROBE_FAILS_DIR)/Vkps_tb
+	@mkdir -p $(PROBE_FAILS_DIR)/logs
+	@./$< +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(PROBE_FAILS_DIR)/logs/workload.log 2>&1; \
+	grep -m 1 '^FAIL' $(PROBE_FAILS_DIR)/logs/workload.log; \
+	if [ "$$(grep -v '^- ' $(PROBE_FAILS_DIR)/logs/workload.log | tail -n 1)" = "BENCH FAIL" ] \
+	   && grep -q '^FAIL at cycle [0-9]*: lane [0-9]*: chunk_select is' $(PROBE_FAILS_DIR)/logs/workload.log; then \
+	  echo "bench-probe-fails: PASS, the faulty spine was caught"; \
+	else \
+	  echo "bench-probe-fails: FAIL, the faulty spine was not caught"; exit 1; \
+	fi
+
 # Four-state reset check in Icarus Verilog. Icarus says "sorry" for constant
 # selects in always_comb, where it only widens the sensitivity, so those lines
 # are left out of the build log summary.
@@ -122,4 +147,4 @@ model-test:
 
 .PRECIOUS: $(BENCH_DIR)/lanes%/kps_top.sv
 
-.PHONY: bench bench-lanes bench-lanes7 bench-lanes8 bench-checker xcheck xcheck-fails cases model-test
+.PHONY: bench bench-lanes bench-lanes7 bench-lanes8 bench-checker bench-probe-fails xcheck xcheck-fails cases model-test

@@ -53,8 +53,9 @@ module kps_top_spine #(
   assign reset = !reset_release_n;
 
   // staging entries
-  // Each entry works out its own next chunk and whether that chunk is its
-  // last, so the one-hot read select only picks among finished results.
+  // Each entry works out whether it has a chunk left and whether that chunk
+  // is its last, so the one-hot read select only picks among finished
+  // results. The chunk to send is chosen one cycle ahead (below).
   logic [STAGE_DEPTH-1:0]            write_select;
   logic [STAGE_DEPTH-1:0]            read_select;
   logic [STAGE_DEPTH-1:0]            entry_valid;
@@ -62,6 +63,11 @@ module kps_top_spine #(
   logic [STAGE_DEPTH-1:0]            entry_more;
   logic [STAGE_DEPTH-1:0]            entry_close;
   logic [8*STAGE_DEPTH-1:0]          chunk_select;
+  logic [8*STAGE_DEPTH-1:0]          chunk_select_next;
+  logic [STAGE_DEPTH-1:0]            next_head;
+  logic                              sending;
+  logic                              pop;
+  logic [7:0]                        pick;
   logic [256*STAGE_DEPTH-1:0]        stage_data;
   logic [16*STAGE_DEPTH-1:0]         stage_bytes;
   logic [8*STAGE_DEPTH-1:0]          stage_end;
@@ -78,6 +84,8 @@ module kps_top_spine #(
     logic            close;
     logic [7:0]      remaining;
     logic [7:0]      first_chunk;
+    logic [7:0]      mask_next;
+    logic [7:0]      unsent_next;
 
     kps_clock_gate u_gate (
       .clk         (clk),
@@ -104,7 +112,22 @@ module kps_top_spine #(
     assign first_chunk = remaining & (~remaining + 8'd1);
     assign entry_has_chunk[index] = (remaining != '0);
     assign entry_more[index] = (remaining != first_chunk);
-    assign chunk_select[8*index +: 8] = read_select[index] ? first_chunk : 8'd0;
+
+    // This entry's chunks not yet sent after the current cycle: a write
+    // this cycle brings a new mask, the head leaves its chunks unsent when
+    // it pops, and a chunk sent from it now is sent.
+    assign mask_next = (deal_take && write_select[index]) ? deal_mask : mask;
+    always_comb begin
+      if (reset || pop) begin
+        unsent_next = mask_next;
+      end else if (sending) begin
+        unsent_next = mask_next & ~(sent | pick);
+      end else begin
+        unsent_next = mask_next & ~sent;
+      end
+    end
+    assign chunk_select_next[8*index +: 8] =
+      next_head[index] ? (unsent_next & (~unsent_next + 8'd1)) : 8'd0;
   end
 
   // serializer
@@ -116,11 +139,9 @@ module kps_top_spine #(
   logic                   head_has_chunk;
   logic                   head_more;
   logic                   head_close;
-  logic [7:0]             pick;
   logic                   can_send;
   logic                   send_chunk;
   logic                   send_close;
-  logic                   pop;
   logic [31:0]            pick_data;
   logic [2:0]             pick_bytes;
   logic                   pick_end;
@@ -134,6 +155,21 @@ module kps_top_spine #(
   assign send_chunk = can_send && head_has_chunk;
   assign send_close = can_send && !head_has_chunk;
   assign pop = send_close || (send_chunk && !head_more && !head_close);
+  assign sending = send_chunk;
+
+  // chunk selection, one cycle ahead
+  // chunk_select is a register: in each cycle it holds the head entry's
+  // lowest unsent chunk, one-hot over the staging slots, worked out in the
+  // cycle before from the read select, the sent chunks and the masks that
+  // that cycle leaves behind. The read multiplexer into ing_data then
+  // starts at these registers, and no decode lies between them and it.
+  assign next_head = reset ? STAGE_DEPTH'(1)
+                   : pop ? {read_select[STAGE_DEPTH-2:0], read_select[STAGE_DEPTH-1]}
+                   : read_select;
+
+  always_ff @(posedge clk) begin
+    chunk_select <= chunk_select_next;
+  end
 
   always_comb begin
     pick = '0;

@@ -284,6 +284,55 @@ module kps_tb;
   end
 `endif
 
+  // chunk select of each spine
+  // chunk_select is a register worked out a cycle early, so the probe decodes
+  // it again from read_select, sent and the entry masks while the head entry
+  // is valid. STAGE_DEPTH follows the rule in kps_top, which gives LANES = 7
+  // five staging entries.
+  localparam int STAGE_DEPTH = LANES == 7 ? 5 : 4;
+
+  int chunk_checks[LANES] = '{default: 0};
+
+`ifdef KPS_BENCH_PROBES
+  function automatic logic [7:0] lowest_set_bit(logic [7:0] value);
+    return value & (~value + 8'd1);
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_chunk_probe
+    logic [STAGE_DEPTH-1:0]   read_select;
+    logic [STAGE_DEPTH-1:0]   entry_valid;
+    logic [7:0]               sent;
+    logic [7:0]               mask[STAGE_DEPTH];
+    logic [8*STAGE_DEPTH-1:0] chunk_select;
+    logic [8*STAGE_DEPTH-1:0] decoded;
+
+    assign read_select = dut.g_lane[lane].u_spine.read_select;
+    assign entry_valid = dut.g_lane[lane].u_spine.entry_valid;
+    assign sent = dut.g_lane[lane].u_spine.sent;
+    assign chunk_select = dut.g_lane[lane].u_spine.chunk_select;
+
+    for (genvar entry = 0; entry < STAGE_DEPTH; entry++) begin : g_entry
+      assign mask[entry] = dut.g_lane[lane].u_spine.g_entry[entry].mask;
+      assign decoded[8*entry +: 8] = read_select[entry] ? lowest_set_bit(mask[entry] & ~sent) : 8'd0;
+    end
+
+    initial begin
+      if ($bits(dut.g_lane[lane].u_spine.chunk_select) != 8 * STAGE_DEPTH)
+        fail($sformatf("bench: lane %0d has a %0d-bit chunk_select, the probe expects %0d",
+                       lane, $bits(dut.g_lane[lane].u_spine.chunk_select), 8 * STAGE_DEPTH));
+    end
+
+    always @(negedge clk) begin
+      if (reset_seen && rst_n === 1'b1 && (read_select & entry_valid) != '0) begin
+        chunk_checks[lane]++;
+        if (chunk_select !== decoded)
+          fail($sformatf("lane %0d: chunk_select is %h, expected %h from read_select %b, sent %b",
+                         lane, chunk_select, decoded, read_select, sent));
+      end
+    end
+  end
+`endif
+
   // test helpers
   task automatic send();
     if (stream.pending() != 0) fail("bench: chunks left outside a beat");
@@ -1131,6 +1180,12 @@ module kps_tb;
     if (!failed) begin
       drain();
       $display("kps_tb: %0d beats taken, %0d words checked, %0d cycles", beats_accepted, words_checked, cycle);
+`ifdef KPS_BENCH_PROBES
+      $display("kps_tb: %0d chunk_select checks", chunk_checks.sum());
+      if (beats_accepted > 0 && chunk_checks.sum() == 0) fail("no chunk_select check ran, though beats were taken");
+`endif
+    end
+    if (!failed) begin
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
       $finish;
