@@ -252,3 +252,45 @@ lane flops after their clock net's first cells     229.0 / 139.5 ps, ``make flat
 
 The latest sink is still a top register of lane 5's spine slice. The
 latest lane flops read 586.3 ps at SS, 8.7 ps inside the insertion limit.
+
+
+Measured lane latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage now reads the lane's latency from a session of its own
+(``flow/kps_top/lane_latency.tcl``) on the lane's final netlist and SPEF,
+with the lane's clock port driven by the master of the top's column
+buffers (BUFx8, 40 ps input slew) in place of the sign-off's BUFx2. It
+fails when it can't read the figure. On the lane built on 2026-12-24 it
+reads 231.2 ps at SS and 141.2 ps at FF. The flat session of release 1.1
+read 225.3 and 137.8 ps from the lane pin, on a lane whose final figures
+(setup +7.0 ps, hold +3.9 ps) this lane repeats.
+
+The trunk itself, from the clock pin through the root, the repeater, the
+centre and the column buffers, reaches the lane pins at 248 ps at SS on
+the tree stage's estimate with the middle column padded and no other delay.
+That sets the target: 248 + 231.2 = 479.1 ps for the lane flops' mean, and
+the top flops are balanced to it. The 530 ps of the plan no longer applies.
+The tree stage of 2026-12-24 on the new placement gave:
+
+================================================== ================================
+figure (tree stage, estimate, SS / FF)             2026-12-24
+================================================== ================================
+top flops as built, gated / ungated mean (SS)      454.4 / 460.6 ps, 17 delay buffers
+clock gates' clock pins, mean (SS)                 348.2 ps
+trunk to the lane pins, natural (SS)               247.9 ps
+lane flops' target (SS)                            479.1 ps
+top flops after balancing, mean and spread         506.7 ps, 80.6 ps / 303.9 ps, 60.7 ps
+top flops, latest (SS)                             549.5 ps
+lane pins, mean and spread                         255.0 ps, 2.9 ps / 157.6 ps, 12.2 ps
+lane flops' estimate (pins plus latency)           486.2 / 298.8 ps
+================================================== ================================
+
+The top flops came out 12 ps before the target, more than the 10 ps the
+stage allows, so one BUFx4 went in front of their tree. It added 27 ps,
+which put the lanes 20.5 ps (SS) and 5.1 ps (FF) before the top flops. A
+finer first step would halve that. The builder's own delay buffers (17)
+balance the ungated registers against the gated ones; they are not
+padding to a target. With the previous figure of 254.6 ps the same
+placement gives the same tree, because the trunk is the later side either
+way.

@@ -31,7 +31,15 @@ define top_backend_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The lane's clock latency behind a column buffer, one session a corner
+$(TOP_BACKEND)/lane_latency_%.txt: build/kps_lane/final.odb build/kps_lane/final.spef \
+  flow/kps_top/lane_latency.tcl constraints/kps_lane.sdc flow/common/setup.tcl flow/kps_lane/setup.tcl
+	@mkdir -p $(@D)
+	DESIGN=kps_lane CORNER=$* OUTPUT=$@ $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/lane_latency_$*.log \
+	  flow/kps_top/lane_latency.tcl
+
 $(TOP_BACKEND)/cts.inputs: top-backend-force $(TOP_BACKEND)/place.odb $(TOP_BACKEND_LANE_VIEWS) \
+  $(TOP_BACKEND)/lane_latency_SS.txt $(TOP_BACKEND)/lane_latency_FF.txt \
   flow/kps_top/cts.tcl $(TOP_BACKEND_SETUP)
 	$(top_backend_stamp)
 
@@ -94,7 +102,7 @@ $(TOP_BACKEND)/eco_vt.odb: $(TOP_BACKEND)/eco_vt.inputs
 # Hold repair of the input ports for the flat reference, routing only the
 # nets that it changes
 $(TOP_BACKEND)/eco_hold.inputs: top-backend-force $(TOP_BACKEND)/eco_vt.odb $(TOP_BACKEND)/eco.spef \
-  flow/kps_top/eco_hold.tcl $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
+  $(TOP_BACKEND)/lane_latency_SS.txt $(TOP_BACKEND)/lane_latency_FF.txt flow/kps_top/eco_hold.tcl $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
 	$(top_backend_stamp)
 
 $(TOP_BACKEND)/eco_hold.odb: $(TOP_BACKEND)/eco_hold.inputs

@@ -6,10 +6,24 @@ source $platform_dir/liberty_suppressions.tcl
 set_thread_count 6
 
 # Lane tree
-# The lane's mean register clock arrival in its routed layout, at SS and FF
-# from its sign-off run. The lane views carry it in their arcs already, and
-# the balance below sets the lane pins this much ahead of the top's flops.
-set lane_latency {slow 254.6 fast 151.1}
+# The lane's mean register clock arrival after its clock pin, measured at SS
+# and FF on its final layout behind a column buffer (lane_latency.tcl). The
+# balance below sets the lane pins this much ahead of the top's flops.
+set lane_latency {}
+foreach {corner tag} {slow SS fast FF} {
+  set file_name $build_dir/lane_latency_$tag.txt
+  if {![file exists $file_name]} {
+    error "cts: the lane's latency at $tag is missing ($file_name)"
+  }
+  set channel [open $file_name]
+  set value [string trim [read $channel]]
+  close $channel
+  if {![string is double -strict $value] || $value <= 0.0} {
+    error "cts: can't read the lane's latency at $tag from $file_name"
+  }
+  dict set lane_latency $corner $value
+}
+puts "lane latency: [dict get $lane_latency slow] ps (SS), [dict get $lane_latency fast] ps (FF)"
 
 # Views at the slow and fast corners
 define_corners slow fast
@@ -214,6 +228,38 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
   -root_buf BUFx12f_ASAP7_75t_L -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Tree as built
+# The builder pads the ungated registers' tree with delay buffers to meet
+# the trees behind the clock gates. Their means show where the latency is.
+proc tree_report {label} {
+  global block
+  estimate_parasitics -placement
+  set arrivals [flop_arrivals slow]
+  set gated {}
+  set ungated {}
+  dict for {iterm arrival} $arrivals {
+    if {[gate_above $iterm] ne ""} {
+      lappend gated $arrival
+    } else {
+      lappend ungated $arrival
+    }
+  }
+  set gate_pins {}
+  set delay_buffers 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gate_pins [clock_arrival [$inst getName]/CLK slow]
+    } elseif {[string match delaybuf_* [$inst getName]]} {
+      incr delay_buffers
+    }
+  }
+  puts [format "clock tree %s: %d delay buffers; at SS, %d gated registers' mean %.1f ps, %d ungated %.1f ps, %d gates' clock pins %.1f ps, all %.1f to %.1f ps" \
+    $label $delay_buffers [llength $gated] [mean $gated] [llength $ungated] [mean $ungated] \
+    [llength $gate_pins] [mean $gate_pins] [tcl::mathfunc::min {*}[dict values $arrivals]] \
+    [tcl::mathfunc::max {*}[dict values $arrivals]]]
+}
+
 # Long leaves
 # A few leaves, mostly under the cloned gates, spread their registers over
 # 30 to 60 um and gave up to 112 ps of slew at the clock pins, against 60 ps
@@ -416,6 +462,7 @@ proc driver_of {net} {
   return ""
 }
 
+tree_report "as built"
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set arrivals [flop_arrivals slow]
@@ -574,6 +621,8 @@ for {set round 0} {$round < 30} {incr round} {
     lane_clock_delay_$round]
 }
 detailed_placement
+
+tree_report "balanced"
 
 # Ingress port tree
 # Leaves of at most 24 registers in order along the west column, a branch

@@ -22,9 +22,6 @@
 # therefore split: a copy of its buffer beside it takes the farther half of
 # its registers, so each net carries half the load.
 #
-# The lanes' flops also came out about 36 ps (SS) and 20 ps (FF) before the
-# top's flops, which is most of the gap between the two references; the
-# stage delays the lane trunk at its root to close it (Lane trunk delay).
 
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
@@ -119,23 +116,17 @@ remove_fillers
 global_route -start_incremental
 
 set dbu [$block getDbUnitsPerMicron]
-# Lane trunk delay
-# The tree stage set the lane pins against the top flops with the lane's
-# mean register clock arrival from the lane's sign-off run, 254.6 ps at SS
-# and 151.1 ps at FF. That run drives the lane's clock port through the
-# sign-off's BUFx2 port driver. Behind the top's column buffers, the flat
-# clock session of the trial build (final stage of the timing ECO, before
-# this stage) read the lane flops' midway mean 225.3 ps (SS) and 137.8 ps
-# (FF) after the lane pin, so the lane flops came 36.4 ps and 20.3 ps before
-# the top flops' mean, and the flat view's reference register, which the
-# lanes' 36216 registers pull toward them, launched the inputs 27.1 and
-# 15.1 ps before the top's own reference. Buffers go in front of the lane
-# root, as many as keep the lanes' estimated mean before the top flops' mean
-# at both corners: the lanes may come out early but never late, since
-# their latest flops read 558.3 ps at SS flat against the 595 ps limit.
-# The step of one buffer is taken from the ingress port tree's chain of the
-# same cells in this layout.
-set lane_in_situ {slow 225.3 fast 137.8}
+# Lane balance
+# The tree stage balances the lane pins with the lane's latency measured
+# behind a column buffer, so no trunk delay is added here. The stage
+# reports the lane flops' estimate against the top flops' mean on the
+# extracted parasitics, from the same measurement.
+set lane_latency {}
+foreach {corner tag} {slow SS fast FF} {
+  set channel [open $build_dir/lane_latency_$tag.txt]
+  dict set lane_latency $corner [string trim [read $channel]]
+  close $channel
+}
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $lane_master} {
@@ -147,7 +138,7 @@ proc rising_arrival {pin_name corner} {
   return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner] * 1e12}]
 }
 proc clock_means {} {
-  global lanes lane_in_situ
+  global lanes lane_latency
   sta::worst_slack_cmd max
   lassign [::clock_arrival::measure clk] name pins means
   set result {}
@@ -158,7 +149,7 @@ proc clock_means {} {
     }
     set pin_mean [expr {$sum / [llength $lanes]}]
     dict set result $corner [list [expr {[dict get $means $corner] * 1e12}] $pin_mean \
-      [expr {$pin_mean + [dict get $lane_in_situ $corner]}]]
+      [expr {$pin_mean + [dict get $lane_latency $corner]}]]
   }
   return $result
 }
@@ -169,50 +160,7 @@ proc report_clock_means {label} {
       $label $corner $top_mean $pin_mean $lane_mean [expr {$top_mean - $lane_mean}]]
   }
 }
-set lane_root [$block findInst lane_clock_root]
-set chain_inputs [lsort -dictionary [lmap inst [$block getInsts] {
-  if {![string match port_clock_delay_* [$inst getName]]} continue
-  $inst getName
-}]]
-if {$lane_root eq "NULL" || [llength $chain_inputs] < 2} {
-  error "eco_hold: no lane_clock_root or no ingress port delay chain to measure a step on"
-}
-sta::worst_slack_cmd max
-set lane_steps {}
-foreach corner {slow fast} {
-  set delays {}
-  foreach name $chain_inputs {
-    lappend delays [expr {[rising_arrival $name/Y $corner] - [rising_arrival $name/A $corner]}]
-  }
-  dict set lane_steps $corner [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-}
-set means_before [clock_means]
-set lane_delays 1000
-foreach corner {slow fast} {
-  lassign [dict get $means_before $corner] top_mean pin_mean lane_mean
-  set lane_delays [expr {min($lane_delays, max(0, int(floor(($top_mean - $lane_mean) / [dict get $lane_steps $corner]))))}]
-}
-report_clock_means "before the lane delay,"
-hold_report [format "lane delay: %d buffers of %.1f ps (SS) and %.1f ps (FF) in front of lane_clock_root" \
-  $lane_delays [dict get $lane_steps slow] [dict get $lane_steps fast]]
-set lane_delay_nets {}
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-lassign [$lane_root getLocation] root_x root_y
-set lane_input [$lane_root findITerm A]
-for {set index 0} {$index < $lane_delays} {incr index} {
-  set delay [odb::dbInst_create $block $delay_master lane_clock_eco_delay_$index]
-  set delay_net [odb::dbNet_create $block lane_clock_eco_delay_${index}_clk]
-  $delay_net setSigType CLOCK
-  set feed [$lane_input getNet]
-  [$delay findITerm A] connect $feed
-  $lane_input disconnect
-  $lane_input connect $delay_net
-  [$delay findITerm Y] connect $delay_net
-  $delay setLocation [expr {$root_x + int((1.0 + 0.54 * $index) * $dbu)}] $root_y
-  $delay setPlacementStatus PLACED
-  lappend lane_delay_nets [$feed getName] [$delay_net getName]
-  set lane_input [$delay findITerm A]
-}
+report_clock_means "lane balance,"
 
 # Clock leaves with slow edges at their registers
 set leaf_slew_limit 55.0
@@ -296,10 +244,6 @@ foreach entry $split_nets {
 for {set i 0} {$i < $leaf_splits} {incr i} {
   est::estimate_parasitic_net [get_nets clock_leaf_split_${i}_clk]
 }
-foreach name [lsort -unique $lane_delay_nets] {
-  est::estimate_parasitic_net [get_nets $name]
-}
-report_clock_means "lane delay added,"
 report_corners "leaves split, inputs held early,"
 foreach entry $split_nets {
   lassign $entry buffer loads worst
