@@ -15,9 +15,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 
+# No mirroring pass after legalizing: on the same database, optimize_mirroring
+# flipped a different handful of cells from one run to the next, and every
+# later stage followed. It gained 1.2% of wire.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
