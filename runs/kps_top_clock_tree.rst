@@ -157,3 +157,40 @@ checked flat with the lane's own netlist and parasitics.
 Since this run, ``cts.tcl`` changed only in how it finds a delay buffer
 that it has just inserted, which this run never needed, since each chain
 stopped at its first buffer.
+
+
+Hold repair at the tree stage, 2026-12-24
+-----------------------------------------
+
+With the registered chunk selection, the measured lane latency and no
+mirroring pass, the tree stage stopped in hold repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 9601 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7706 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Before repair the worst hold was -58.6 ps at FF (TNS -54.3 ns) and -57.1 ps
+at SS. On the first variant below, saved before repair, about 2,500 of the
+3,892 endpoints that miss at FF are scan inputs fed by the neighbouring
+register of their chain, and 1,188 are data inputs of the ingress skid
+buffer fed by the ingress port registers. Those sit 22 to 33 ps ahead of
+the flops' mean at FF, while the skid's gated registers sit about 30 ps
+after it. We ran the stage on variants, each from a placement of its own.
+The lane views are either written from the lane's clock-tree database
+(estimate) or the lane's final views.
+
+========================================== ========= ========= ============
+variant                                    lane      endpoints hold buffers
+                                           views
+========================================== ========= ========= ============
+new serializer, tree stage, no mirroring   estimate  9556      7705, stopped
+same, clock gates ICGx3                    estimate  8300      7352
+same, builder's latency balancing off      estimate  8602      6128
+same, tree stage of ``b1288a8``            estimate  9594      7705, stopped
+same, mirroring kept                       estimate  10315     7703, stopped
+old serializer                             estimate  10010     8391, stopped
+new serializer, tree stage, no mirroring   final     9601      7706, stopped
+commit ``b1288a8`` as it stands            final     10474     2905
+========================================== ========= ========= ============

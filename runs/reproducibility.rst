@@ -28,6 +28,8 @@ place (repair, legalizing)      the same cells at the same places
 place (``optimize_mirroring``)  a different orientation on 3 cells
 clock tree, from one place      byte for byte the same in two runs
 database
+route (4 threads), from one     byte for byte the same in two runs
+clock-tree database
 =============================== =============================================
 
 ============================================ ======== ==================
@@ -41,13 +43,17 @@ mirroring alone on the saved database,       9444     139457.6
 20 runs
 ============================================ ======== ==================
 
+The two routes from the clock tree of the 9443 outcome read setup +14.2 ps
+and hold +11.4 ps (SS) in the route stage's report, the clean run's lane;
+the route of ``build/`` (9444, 139457.9 um) read +7.0 and +11.9 ps.
+
 So ``optimize_mirroring`` does not give one answer for one database: which
 cells it flips depends on the state of the process that runs it, not on
 its input. Address-space randomization alone does not move it, and we did
-not find which earlier step of the session does. Every later stage follows
+not find which earlier step of the OpenROAD session does. Every later stage follows
 the three flipped cells: the clock tree, the router and the repairs all
 start from a different layout, and the figures at the end differ by a few
-ps. The lane of ``build/`` in this session came out with setup +7.0 ps and
+ps. The lane of ``build/`` on 2026-12-24 came out with setup +7.0 ps and
 hold +3.9 ps at its final stage, the figures of release 1.1's lane, while
 the clean run's lane gave +14.2 ps.
 
@@ -77,7 +83,7 @@ Fix
 Both place stages no longer mirror cells (``flow/kps_lane/place.tcl``,
 ``flow/kps_top/place.tcl``). The pass gained 1.2% of the lane's wire
 length. The lane and the top must be built again from their place stage,
-and the next clean ``make signoff`` is the test: this session's lane was
-built before the change. Detailed routing at a fixed thread count was not
-compared between two runs from one database; two such lane routes were
-started and did not end inside the session.
+and the next clean ``make signoff`` is the test: the lane of ``build/`` was
+built before the change. Detailed routing at a fixed thread count was
+compared above and repeats exactly; the top's stages after the tree were
+not compared.

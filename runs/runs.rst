@@ -241,6 +241,26 @@ flow reports it.
      - 0 (router)
      - SIGNOFF PASS; clock slew 50.9 ps at TT; flat insertion 589.3 ps, skew 68.4 ps
      - `signoff_rebuild.rst`
+   * - lane built twice from one commit; place stage repeated and mirroring run alone
+     - kps_lane
+     - detailed route
+     - +7.0 (mirroring 9444) and +14.2 (9443)
+     - 0.0
+     - -8.0 and -7.7 (FF, before the final stage)
+     - 
+     - 0 (router)
+     - same route twice from one database
+     - `reproducibility.rst`
+   * - tree stage: registered chunk selection, measured lane latency, no mirroring
+     - kps_top
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -151.5 before repair
+     - -175.5
+     - -58.6 (FF) before repair, 9,601 endpoints
+     - 
+     - 
+     - 7,706 hold buffers at the 20% limit; b1288a8 as it stands: 2,905
+     - `kps_top_clock_tree.rst`
    * - seven lanes, fifth staging entry
      - kps_top
      - bench

@@ -11,23 +11,23 @@ chunk of every tied key.
 
 ![kps_top as routed: six lanes in two rows with their eight SRAMs each, the spine slices between the rows, the west and east columns of top logic, and the clock tree](runs/kps_top_final.png)
 
-Status: both levels are signed off. `kps_lane` reads SIGNOFF PASS (29
-checks) and `kps_top` reads SIGNOFF PASS (30 checks, its levels check on
-the lane's PASS). Every flat check passes, and so do the scan shift and the
-four-state reset simulation. The figures below come from one `make signoff`
-at commit `81661d3` (`runs/signoff_rebuild.rst`). It ran on a build that
-`make` had made in this repository's checkout from an empty build folder,
-over several runs on 2026-12-23 and 2026-12-24. Every stage's inputs are
-the same at that commit as at the commit that made it, so `make signoff`
-rebuilt none of them. No single `make signoff` from an empty build folder
-has been run on this flow.
+Status: release 1.1 (below) is signed off, on the build that
+`runs/signoff_rebuild.rst` records. A clean rebuild of its commit did not
+reproduce that build: the lane's setup came out +14.2 ps in place of
++7.0 ps, and the top failed one setup path at SS by 1.8 ps with the flat
+insertion delay 0.5 ps over its limit. The place stage's mirroring pass is
+the first step that differs between two runs of one commit
+(`runs/reproducibility.rst`), and it is now left out.
 
-Release 1.0 (`648307b`) had two misses: clock slew at TT on one register
-(62.3 ps against 60 ps) and one flat func hold path at SS (-0.6 ps, a scan
-input). Since then the tree stage splits far clock leaves, and a hold ECO
-stage (`flow/kps_top/eco_hold.tcl`) runs after the timing ECO. That stage
-splits the leaves left slow, delays the lane trunk at its root and holds
-the inputs early for hold repair. Then it routes the whole layout again.
+Main has moved on from release 1.1 and is not signed off. The spine
+serializer now picks each chunk a cycle ahead in a register (RTL, bench
+and sign-off function checks pass), the tree stage balances the lane pins
+with the lane's latency measured behind a column buffer, the hold ECO no
+longer delays the lane trunk, and neither place stage mirrors cells. With
+these changes the top has been laid out only to its tree stage, which
+stopped in hold repair on 2026-12-24 (see Open). The figures in the table
+below are still release 1.1's, from one `make signoff` at commit
+`81661d3`.
 
 ## Releases
 
@@ -101,15 +101,19 @@ Closed:
 `signoff/pending` is empty.
 
 Open:
-- No single `make signoff` from an empty build folder has been run on this
-  flow: the build of release 1.1 was made over several `make` runs (see
-  Status).
-- The tree stage is not fixed at its cause. It balances the lane pins with
-  the lane's latency from the lane's own sign-off run, and that figure
-  counts the sign-off's port driver. The hold ECO stage corrects the
-  balance on the routed layout (see below). Putting the flat figure in
-  `flow/kps_top/cts.tcl` means building the top again from its tree stage,
-  which has not been done.
+- The top's tree stage stops in hold repair (`RSZ-0060`, the 20% buffer
+  limit, after 7,706 hold buffers for 9,601 endpoints, most of them scan
+  inputs of neighbouring registers and ingress port registers into the
+  skid buffer). It did so on every variant run on 2026-12-24 (old and new
+  serializer, with and without mirroring, the old and the new lane
+  latency); release 1.1's tree stage inserted about 3,000. The cause is not
+  found (`runs/kps_top_clock_tree.rst`, last section), so main has no
+  routed top.
+- No single `make signoff` from an empty build folder has passed. The one
+  run at `b1288a8` ended SIGNOFF FAIL at the top (see Status).
+- The spine serializer's new structure has no placed and routed slack yet:
+  at the tree stage's placement the top's setup is +96.5 ps at SS before
+  the tree.
 
 ## Known misses and weaknesses
 
@@ -123,10 +127,9 @@ Open:
   `q[84]`), found by the scan shift trace.
 - The top's flops spread about 60 ps, against a budget first planned at
   30 ps and now set from that measurement (`doc/clock_budget.rst`).
-- The spine serializer's setup at SS is closed by sizing, buffering and
-  low-threshold swaps in the ECO, not by a change of structure: the read
-  select still fans out through 32 chunk selects of 32 bits each into one
-  AND-OR tree (`runs/kps_top_closure.rst`).
+- In release 1.1 the spine serializer's setup at SS is closed by sizing,
+  buffering and low-threshold swaps in the ECO (`runs/kps_top_closure.rst`).
+  Main registers the chunk selection instead; it is not laid out yet.
 - The timing ECO and the hold ECO each route the whole top again from its
   guides, because routing only the changed nets stopped on DRT-1231 (a pin
   with no access point) on registers they had not touched. Each route
@@ -142,18 +145,17 @@ Open:
   the mean of all registers of both levels. The top's sign-off counts them
   from its own registers' mean. How far apart the two are follows the
   lanes' balance against the top flops: about 7 ps in release 1.0, 27.1 ps
-  (SS) in the trial build, and 4.4 ps (SS) and 2.7 ps (FF) now, after the
+  (SS) in the trial build, and 4.4 ps (SS) and 2.7 ps (FF) in release 1.1, after the
   hold ECO's lane trunk delay (`runs/timing_correlation.rst`,
   `runs/signoff_rebuild.rst`).
-- The lane's latency that the tree stage balances with (254.6 ps at SS,
-  151.1 ps at FF) comes from the lane's sign-off run. That run counts the
-  sign-off's BUFx2 port driver, which makes the figure 29 ps (SS) and 13 ps
-  (FF) higher than the lane behind the top's tree. The hold ECO closes the
-  gap with one BUFx4 in front of the lane trunk. The figures it uses
-  (225.3 and 137.8 ps after the lane pin) come from a what-if flat session
-  on the trial build. `make flat-lane-latency-SS` and `-FF` measure the
-  same latency from the first cells on the lane's clock net: 229.0 and
-  139.5 ps on this build.
+- The tree stage's lane latency (231.2 ps at SS, 141.2 ps at FF) is
+  measured with a BUFx8 driver and a 40 ps input slew at the lane's clock
+  port; the trunk's slew there is an assumption, not read from the top.
+  Release 1.1 balanced with 254.6 and 151.1 ps from the lane's sign-off run
+  and corrected it in the hold ECO with one BUFx4 in front of the trunk.
+- The mirroring pass left out of both place stages gained 1.2% of the
+  lane's wire. The lane's route repeated byte for byte at 4 threads; the
+  top's stages after placement were not compared run to run.
 - Margins are thin in places:
   - flat insertion is 589.3 ps against 595 ps, and the latest lane flops
     read 586.3 ps;
@@ -171,12 +173,13 @@ Open:
 |---|---|
 | `make ci` | the test command: sign-off function checks at both levels, the lane's flow through global placement, early constraint checks and the floorplan targets |
 | `make bench` | the thirteen testbench runs in Verilator |
+| `make bench-probe-fails` | the bench's chunk-select probe on a faulty copy of the spine, which must fail |
 | `make bench-lanes` | the bench at the other lane counts |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make synth`, `make place` | synthesis and placement of both levels |
 | `make lane-final`, `make lane-signoff` | the lane to GDS with its views, and its sign-off run |
 | `make top-final`, `make top-signoff` | the top to GDS with its views, and its sign-off run |
-| `make top-eco` | the timing ECO on the routed top, its threshold swaps and the hold ECO stage on the input ports, slow clock leaves and the lane trunk (part of `make top-final`) |
+| `make top-eco` | the timing ECO on the routed top, its threshold swaps and the hold ECO stage on the input ports and slow clock leaves (part of `make top-final`) |
 | `make handoff` | hand-off views of both levels, their manifest and read-back checks |
 | `make scan-shift`, `make flat-checks` | the project's own scan, flat timing, clock and share checks (`-fails` targets show each failing on a bad input) |
 | `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, from a clean checkout (about five hours by the stage times in `runs/signoff_rebuild.rst`) |
