@@ -193,4 +193,19 @@ same, mirroring kept                       estimate  10315     7703, stopped
 old serializer                             estimate  10010     8391, stopped
 new serializer, tree stage, no mirroring   final     9601      7706, stopped
 commit ``b1288a8`` as it stands            final     10474     2905
+``b1288a8``, its placement, new tree stage final     10424     2895
+``b1288a8`` with the new serializer        final     10360     7704, stopped
+``b1288a8`` without mirroring              final     10062     8390, stopped
 ========================================== ========= ========= ============
+
+The new tree stage on ``b1288a8``'s own placement needs the same 2,895
+buffers, so the change to the tree stage is not the cause. Every other
+placement of the same design needs more than the 20% limit: a new
+placement from one changed cell group (the serializer) or from three
+cells mirrored differently is enough. Release 1.1's tree stage therefore
+passed on the luck of its placement, and the hold repair of the flow is
+not robust. The misses are mostly scan inputs between chain neighbours on
+different clock branches and the ingress port registers into the gated
+skid buffer, and the fix belongs there (chains ordered by clock branch as
+well as by location, and the port tree's lead against the skid's gated
+registers), not in a higher buffer limit. That fix has not been made.

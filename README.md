@@ -103,12 +103,13 @@ Closed:
 Open:
 - The top's tree stage stops in hold repair (`RSZ-0060`, the 20% buffer
   limit, after 7,706 hold buffers for 9,601 endpoints, most of them scan
-  inputs of neighbouring registers and ingress port registers into the
-  skid buffer). It did so on every variant run on 2026-12-24 (old and new
-  serializer, with and without mirroring, the old and the new lane
-  latency); release 1.1's tree stage inserted about 3,000. The cause is not
-  found (`runs/kps_top_clock_tree.rst`, last section), so main has no
-  routed top.
+  inputs between chain neighbours and ingress port registers into the
+  gated skid buffer). `b1288a8` as it stands inserts 2,905, but only on its
+  own placement: the same commit with the new serializer alone, or with no
+  mirroring pass alone, also stops at the limit, and the new tree stage on
+  `b1288a8`'s placement inserts 2,895 (`runs/kps_top_clock_tree.rst`, last
+  section). The hold repair is not robust to placement, and main has no
+  routed top until the chains and the port tree are fixed.
 - No single `make signoff` from an empty build folder has passed. The one
   run at `b1288a8` ended SIGNOFF FAIL at the top (see Status).
 - The spine serializer's new structure has no placed and routed slack yet:
