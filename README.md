@@ -98,7 +98,7 @@ Closed:
 - the hand-off views of release 1.1 and their read-back checks;
 - the seven-lane rate.
 
-`signoff/pending` is empty.
+`signoff/pending` holds one row, for the top's tree stage on main (below).
 
 Open:
 - The top's tree stage stops in hold repair (`RSZ-0060`, the 20% buffer
