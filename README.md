@@ -83,7 +83,7 @@ made, with its reason: at `LANES` = 7 the top takes a fifth staging entry
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 1.1:
 - the specification and the full-size RTL of both levels;
 - the self-checking testbench (13 runs), with mutants and coverage in CI;
 - the four-state reset simulation;
