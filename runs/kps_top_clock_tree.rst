@@ -209,3 +209,53 @@ different clock branches and the ingress port registers into the gated
 skid buffer, and the fix belongs there (chains ordered by clock branch as
 well as by location, and the port tree's lead against the skid's gated
 registers), not in a higher buffer limit. That fix has not been made.
+
+
+Scan chains by clock leaf, 2026-12-24
+-------------------------------------
+
+The scan chains are stitched at global placement, by location only, in 32
+horizontal bands. After the tree is built, a band runs through the leaves
+of many clock branches in turn. A session on the tree stage's database
+saved just before hold repair (main's placement, run ``h0``) listed the
+FF hold misses by kind:
+
+========================================== ========= ================
+endpoints missing hold at FF before repair count     mean slack (ps)
+========================================== ========= ================
+scan inputs (chain neighbours)             2,574     -7.7
+ingress skid data, from the port registers 1,192     -26.2
+ingress port registers, from the inputs    279       -3.3
+other data inputs                          141       -2 to -7
+========================================== ========= ================
+
+The tree stage now cuts the top's 12,544 flops into the 32 chains again
+once every register has its leaf (``cts.tcl``, "Scan chains by clock
+leaf"): leaves in order of their centres from south to north, cut into
+chains of equal count (392), each chain's leaves from west to east. A
+chain then steps from one leaf to another 1,425 times in all, against
+1,429 leaves. The lanes' chains and every chain's ports are unchanged,
+and 40 repair buffers that the old scan paths no longer use are removed.
+The stage writes ``scan_chains.rpt`` again, which the scan shift check
+reads.
+
+On the same saved database, the new order took the scan inputs that miss
+hold at FF from 2,574 to 262. The whole tree stage from main's placement
+(run ``h1``, 921 s at 6 threads):
+
+.. code-block:: text
+
+   scan: 12544 flops in 32 chains by clock leaf, 1429 leaves, 1425 steps between leaves, 40 buffers left without loads removed
+   fast hold: worst slack -51.8 ps, total negative slack -35979.5 ps
+   [INFO RSZ-0046] Found 2357 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1468 hold buffers.
+   slow setup: worst slack 22.4 ps, total negative slack 0.0 ps
+   slow hold: worst slack 9.4 ps, total negative slack 0.0 ps
+   fast hold: worst slack 4.6 ps, total negative slack 0.0 ps
+
+Hold repair now ends at its 5 ps margin with 1,468 buffers (+0.2% area),
+where it stopped at the 20% limit with 7,706 before, and where release
+1.1's placement needed 2,905 and left -20.8 ps at FF. The ingress skid's
+data inputs remain the largest group: the port registers sit 22 ps ahead
+of the flops' mean at FF for their input budgets, and the skid's gated
+registers after it, so the delay between them is repair's to add.

@@ -733,6 +733,140 @@ file delete $build_dir/cts_tree_clock.rpt
 report_clock_arrivals $build_dir/cts_tree_clock.rpt slow
 report_clock_arrivals $build_dir/cts_tree_clock.rpt fast
 
+# Scan chains by clock leaf
+# The chains were stitched by location at global placement, before any
+# tree, so each band ran through the leaves of many clock branches in turn,
+# and each step from a register to a later-clocked neighbour was a hold
+# miss at FF. With every register on its leaf now, the top's flops are cut
+# into the same chains again by leaf: leaves in order of their centres from
+# south to north, cut into chains of equal count, each chain's leaves from
+# west to east and each leaf's registers from west to east. A chain then
+# crosses from one leaf to another only where its order moves on to the
+# next leaf. The lanes' chains and the ports of every chain stay as they are.
+# On main's placement of 2026-12-24, applied to the database saved before
+# hold repair, this took the scan inputs that missed hold at FF from 2,574
+# to 262. The chains' report is written again for the scan shift check.
+proc chain_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc remove_dead_scan_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} {
+      return
+    }
+    set driver [chain_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set next_net [[$inst findITerm A] getNet]
+    # Through the timer, so that the parasitic estimates follow (EST-0104)
+    delete_instance [get_cells [$inst getName]]
+    delete_net [get_nets [$net getName]]
+    incr ::scan_dead_buffers
+    set net $next_net
+  }
+}
+set scan_dead_buffers 0
+proc reorder_scan_chains {report_file} {
+  global block lanes lane_chains scan_chains scan_chain_limit
+  set offset [expr {$lane_chains * [llength $lanes]}]
+  set leaves {}
+  set flop_count 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    incr flop_count
+  }
+  set ordered {}
+  dict for {leaf flops} $leaves {
+    lassign [centre_of [lmap flop $flops {$flop findITerm CLK}]] x y
+    lappend ordered [list $y $x $flops]
+  }
+  set flat {}
+  foreach entry [lsort -integer -index 0 $ordered] {
+    lassign $entry y x flops
+    set group [lsort -integer -index 0 [lmap flop $flops {
+      list [lindex [centre_of [list [$flop findITerm CLK]]] 0] $flop
+    }]]
+    foreach item $group {
+      lappend flat [list $x [lindex $item 1]]
+    }
+  }
+  set old_nets {}
+  set chains {}
+  set crossings 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $flop_count / $scan_chains}]
+    set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+    # lsort is stable: by leaf centre, keeping each leaf's own west-to-east order.
+    set members [lmap item [lsort -integer -index 0 [lrange $flat $first $last]] {lindex $item 1}]
+    if {[llength $members] > $scan_chain_limit} {
+      error "scan: chain $chain would hold [llength $members] flops, over $scan_chain_limit"
+    }
+    set bit [expr {$offset + $chain}]
+    set source_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set previous ""
+    foreach inst $members {
+      set scan_data [$inst findITerm SI]
+      lappend old_nets [[$scan_data getNet] getName]
+      $scan_data disconnect
+      $scan_data connect $source_net
+      if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+        incr crossings
+      }
+      set source_net [[$inst findITerm QN] getNet]
+      if {$source_net eq "NULL"} {
+        set source_net [odb::dbNet_create $block "scan_chain_${bit}_[$inst getName]"]
+        [$inst findITerm QN] connect $source_net
+      }
+      set previous $inst
+    }
+    set buffer [$block findInst scan_out_buffer_$bit]
+    if {$buffer eq "NULL"} {
+      error "scan: scan_out_buffer_$bit is missing"
+    }
+    set buffer_input [$buffer findITerm A]
+    lappend old_nets [[$buffer_input getNet] getName]
+    $buffer_input disconnect
+    $buffer_input connect $source_net
+    $buffer setLocation {*}[centre_of [list [$previous findITerm QN]]]
+    lappend chains $members
+  }
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_dead_scan_buffers $net
+    }
+  }
+  set channel [open $report_file w]
+  set index 0
+  foreach chain $chains {
+    puts $channel "chain $index flops [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
+    incr index
+  }
+  close $channel
+  puts "scan: $flop_count flops in $scan_chains chains by clock leaf, [dict size $leaves] leaves, $crossings steps between leaves, $::scan_dead_buffers buffers left without loads removed"
+}
+reorder_scan_chains $build_dir/scan_chains.rpt
+detailed_placement
+# The resizer's commands below stop on edits that the estimates have not
+# seen (EST-0104).
+estimate_parasitics -placement
+
 # Ports
 # Every switching port gets a buffer of its own. scan_en is held by case
 # analysis in both modes, so buffer_ports and repair_design pass it by: it
