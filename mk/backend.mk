@@ -11,11 +11,12 @@ BACKEND_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/kps_lane/se
   constraints/kps_lane.sdc
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: backend-force lane-cts lane-route lane-final lane-final-views lane-gds lane-signoff
+.PHONY: backend-force lane-cts lane-route lane-eco lane-final lane-final-views lane-gds lane-signoff
 backend-force:
 
 lane-cts: $(BACKEND)/cts.odb
 lane-route: $(BACKEND)/route.odb
+lane-eco: $(BACKEND)/eco_hold.odb
 lane-final: $(BACKEND)/final.odb $(BACKEND)/final.gds lane-final-views
 lane-final-views: $(BACKEND_VIEWS)/kps_lane_SS.lib $(BACKEND_VIEWS)/kps_lane_TT.lib \
   $(BACKEND_VIEWS)/kps_lane_FF.lib
@@ -41,8 +42,14 @@ endef
 $(eval $(call backend_stage,cts,$(BACKEND)/place.odb))
 $(eval $(call backend_stage,route,$(BACKEND)/cts.odb))
 
+# Hold repair on the routed layout, from the route stage's extracted parasitics
+$(BACKEND)/route.spef: $(BACKEND)/route.odb
+	test -s $@
+
+$(eval $(call backend_stage,eco_hold,$(BACKEND)/route.odb $(BACKEND)/route.spef))
+
 # Final database, netlist, SPEF and abstract
-$(BACKEND)/final.inputs: backend-force $(BACKEND)/route.odb flow/kps_lane/finish.tcl $(BACKEND_SETUP)
+$(BACKEND)/final.inputs: backend-force $(BACKEND)/eco_hold.odb flow/kps_lane/finish.tcl $(BACKEND_SETUP)
 	$(backend_stamp)
 
 $(BACKEND)/final.odb: $(BACKEND)/final.inputs

@@ -261,6 +261,16 @@ flow reports it.
      - 
      - 7,706 hold buffers at the 20% limit; b1288a8 as it stands: 2,905
      - `kps_top_clock_tree.rst`
+   * - tree stage: scan chains ordered by clock leaf (``h1``)
+     - kps_top
+     - clock tree
+     - +22.4
+     - 0
+     - +9.4 (SS), +4.6 (FF); -51.8 (FF) before repair, 2,357 endpoints
+     - 
+     - 
+     - 1,468 hold buffers, repair at its margin
+     - `kps_top_clock_tree.rst`
    * - seven lanes, fifth staging entry
      - kps_top
      - bench

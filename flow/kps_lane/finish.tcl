@@ -31,7 +31,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $file
   }
 }
-load_stage route
+load_stage eco_hold
 
 # Database, layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
