@@ -20,14 +20,17 @@ the first step that differs between two runs of one commit
 (`runs/reproducibility.rst`), and it is now left out.
 
 Main has moved on from release 1.1 and is not signed off. The spine
-serializer now picks each chunk a cycle ahead in a register (RTL, bench
-and sign-off function checks pass), the tree stage balances the lane pins
-with the lane's latency measured behind a column buffer, the hold ECO no
-longer delays the lane trunk, and neither place stage mirrors cells. With
-these changes the top has been laid out only to its tree stage, which
-stopped in hold repair on 2026-12-24 (see Open). The figures in the table
-below are still release 1.1's, from one `make signoff` at commit
-`81661d3`.
+serializer picks each chunk a cycle ahead in a register, the tree stage
+balances the lane pins with the lane's latency measured behind a column
+buffer and orders the top's scan chains by clock leaf, the hold ECO no
+longer delays the lane trunk, neither place stage mirrors cells, and a
+scripted hold ECO on the routed lane swaps thresholds. A clean build of
+main for release 1.2 is under way (`runs/release_1_2_build.rst`): the
+lane is through its final stage (setup +32.8 ps, hold +6.1 ps at FF on the
+lane's own extraction, its sign-off run not yet repeated after the ECO),
+and the top is through detailed route with no overflow and in its timing
+ECO. The figures in the table below are still release 1.1's, from one
+`make signoff` at commit `81661d3`.
 
 ## Releases
 
@@ -98,23 +101,23 @@ Closed in release 1.1:
 - the hand-off views of release 1.1 and their read-back checks;
 - the seven-lane rate.
 
-`signoff/pending` holds one row, for the top's tree stage on main (below).
+`signoff/pending` holds one row, for main's top (below).
 
 Open:
-- The top's tree stage stops in hold repair (`RSZ-0060`, the 20% buffer
-  limit, after 7,706 hold buffers for 9,601 endpoints, most of them scan
-  inputs between chain neighbours and ingress port registers into the
-  gated skid buffer). `b1288a8` as it stands inserts 2,905, but only on its
-  own placement: the same commit with the new serializer alone, or with no
-  mirroring pass alone, also stops at the limit, and the new tree stage on
-  `b1288a8`'s placement inserts 2,895 (`runs/kps_top_clock_tree.rst`, last
-  section). The hold repair is not robust to placement, and main has no
-  routed top until the chains and the port tree are fixed.
-- No single `make signoff` from an empty build folder has passed. The one
-  run at `b1288a8` ended SIGNOFF FAIL at the top (see Status).
-- The spine serializer's new structure has no placed and routed slack yet:
-  at the tree stage's placement the top's setup is +96.5 ps at SS before
-  the tree.
+- Release 1.2: the clean build at `1fec8e6` has not reached the top's
+  hold ECO, final stage or sign-off run, nor the project's own checks. The
+  lane and the top's first stages come from two `make` runs in one clean
+  clone (`make lane-final`, then `make signoff`), not from one.
+- The lane's sign-off record (`runs/signoff.csv`) still holds release
+  1.1's lane figures (setup +7.0 ps). This build's lane reads +32.8 ps, so
+  the record check fails until the lane's run is recorded again.
+- The spine serializer's new structure has no routed slack in a sign-off
+  run yet: after the top's global route its setup is +20.2 ps at SS on
+  estimates, with no path over it.
+- The tree stage's hold repair now ends at its margin with 1,470 hold
+  buffers, where it stopped at the 20% limit with 7,706. The largest group
+  left for repair is the ingress skid's data inputs, fed by the port
+  registers that sit 22 ps ahead of the flops' mean at FF.
 
 ## Known misses and weaknesses
 
@@ -130,18 +133,21 @@ Open:
   30 ps and now set from that measurement (`doc/clock_budget.rst`).
 - In release 1.1 the spine serializer's setup at SS is closed by sizing,
   buffering and low-threshold swaps in the ECO (`runs/kps_top_closure.rst`).
-  Main registers the chunk selection instead; it is not laid out yet.
+  Main registers the chunk selection instead.
 - The timing ECO and the hold ECO each route the whole top again from its
   guides, because routing only the changed nets stopped on DRT-1231 (a pin
   with no access point) on registers they had not touched. Each route
-  takes about 50 minutes on 14 threads.
+  takes about 50 minutes on 14 threads. A route of the changed nets in the
+  lane stopped the same way after 90 minutes, so the lane's hold ECO swaps
+  thresholds only.
 - Detailed placement of the top moves some cells by up to 47.6 um, because
   global placement keeps other cells out of the spine regions and stops at
   an overflow of 0.25 (`runs/kps_top_closure.rst`).
 - The flow's OpenROAD crash of the previous layout could not be reproduced
   (`runs/kps_top_crash.rst`).
 - The scan shift simulation is zero-delay and checks length and polarity, so
-  a reordering inside a chain would pass it.
+  a reordering inside a chain would pass it. The tree stage now orders the
+  top's chains again, and the chain report gives only each chain's ends.
 - The flat checks count the top's port budgets from the register nearest
   the mean of all registers of both levels. The top's sign-off counts them
   from its own registers' mean. How far apart the two are follows the
@@ -178,7 +184,7 @@ Open:
 | `make bench-lanes` | the bench at the other lane counts |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make synth`, `make place` | synthesis and placement of both levels |
-| `make lane-final`, `make lane-signoff` | the lane to GDS with its views, and its sign-off run |
+| `make lane-final`, `make lane-signoff` | the lane to GDS with its views (its hold ECO, `make lane-eco`, included), and its sign-off run |
 | `make top-final`, `make top-signoff` | the top to GDS with its views, and its sign-off run |
 | `make top-eco` | the timing ECO on the routed top, its threshold swaps and the hold ECO stage on the input ports and slow clock leaves (part of `make top-final`) |
 | `make handoff` | hand-off views of both levels, their manifest and read-back checks |
