@@ -85,6 +85,18 @@ that the top's tree stage reads (244.5 ps SS, 149.0 ps FF). So the top's
 stages made on the views before the ECO stay valid, and ``make`` finds
 them up to date.
 
+The lane's sign-off run on the build with the ECO, at ``1fec8e6``, with
+``--record``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 627 s
+   PASS  drc          3 of 3 items passed, 1494 s
+   figures: ... cell_area_um2=4869.2 wire_length_um=1.8895e+05 power_mw=51.625 period_ns=1 setup_slack_ns=0.032796 hold_slack_ns=0.006133 ...
+   SIGNOFF PASS kps_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures replace release 1.1's lane figures in ``runs/signoff.csv``.
+
 Top
 ---
 
