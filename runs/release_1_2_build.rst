@@ -118,3 +118,29 @@ before the top flops at SS.
 
 Global route has no overflow. After its repair, setup is +20.2 ps at SS and
 hold +17.9 ps (SS) and +9.2 ps (FF), on global-route parasitics.
+
+The top's detailed route took 6,122 s at 14 threads, beside the lane's
+hold ECO trial. Its timing ECO reads the routed layout's extracted
+parasitics, and its report begins:
+
+.. code-block:: text
+
+   before slow setup: worst slack 38.1 ps, total negative slack 0.0 ps
+   before slow hold: worst slack -20.6 ps, total negative slack -61.3 ps
+   before fast hold: worst slack -14.2 ps, total negative slack -36.8 ps
+   before slew: 46 pins over their limit
+   before insertion at SS: latest top register 576.6 ps at u_dealer/deal_end[1]_reg/CLK, 0 over 595 ps
+   repaired slow hold: worst slack 8.9 ps, total negative slack 0.0 ps
+   repaired fast hold: worst slack -3.3 ps, total negative slack -3.3 ps
+   repaired slew: 0 pins over their limit
+
+So the routed top meets setup at SS by 38.1 ps with the registered chunk
+selection before any ECO (release 1.1's build started its ECO at -33.6 ps,
+the clean run of ``b1288a8`` at -25.0 ps), and the latest top register sits
+18.4 ps under the insertion limit on the top's own estimate. The ECO added
+142 cells and resized 46, and was routing when this record was written.
+
+Not reached in this session: the rest of the timing ECO, the threshold
+swaps, the top's hold ECO and final stage, its sign-off run, the project's
+own checks and the hand-off. The clone and its build folder are kept, so
+the next ``make signoff`` there starts from the saved stages.

@@ -110,8 +110,8 @@ Open:
   lane figures, from its sign-off run with `--record`; the top's rows are
   still release 1.1's.
 - The spine serializer's new structure has no routed slack in a sign-off
-  run yet: after the top's global route its setup is +20.2 ps at SS on
-  estimates, with no path over it.
+  run yet. On the routed top's extracted parasitics, before the timing
+  ECO, setup is +38.1 ps at SS and the latest top register 576.6 ps.
 - The tree stage's hold repair now ends at its margin with 1,470 hold
   buffers, where it stopped at the 20% limit with 7,706. The largest group
   left for repair is the ingress skid's data inputs, fed by the port
