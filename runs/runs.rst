@@ -271,6 +271,36 @@ flow reports it.
      - 
      - 1,468 hold buffers, repair at its margin
      - `kps_top_clock_tree.rst`
+   * - clean build for release 1.2: lane final, no mirroring
+     - kps_lane
+     - sign-off run
+     - +32.8
+     - 0
+     - -0.4 (FF), one SRAM write-data pin
+     - 
+     - 0
+     - SIGNOFF FAIL (slack, record)
+     - `release_1_2_build.rst`
+   * - lane hold ECO by threshold swaps, 41 cells
+     - kps_lane
+     - sign-off run
+     - +32.8
+     - 0
+     - +6.1
+     - 
+     - 0
+     - SIGNOFF PASS; views byte for byte unchanged
+     - `release_1_2_build.rst`
+   * - clean build for release 1.2: top detailed route
+     - kps_top
+     - detailed route, extracted
+     - +38.1
+     - 0
+     - -20.6 (SS), -14.2 (FF) before the ECO
+     - 0 (global route)
+     - 
+     - latest register 576.6 ps at SS
+     - `release_1_2_build.rst`
    * - seven lanes, fifth staging entry
      - kps_top
      - bench
