@@ -428,6 +428,23 @@ module kps_tb;
   end
 `endif
 
+  // write queues held full
+  // Cycles in which a write queue is full and the ring reads its bank, so
+  // that its head can't retire, by lane, bank and head entry.
+  int queue_held[LANES][8][4] = '{default: '{default: '{default: 0}}};
+
+`ifdef KPS_BENCH_PROBES
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_held_probe
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+      always @(posedge clk) begin
+        if (!dut.g_lane[lane].u_lane.reset && &dut.g_lane[lane].u_lane.g_bank[bank].u_queue.valid
+            && dut.g_lane[lane].u_lane.g_bank[bank].u_queue.bank_read)
+          queue_held[lane][bank][dut.g_lane[lane].u_lane.g_bank[bank].u_queue.read_pointer]++;
+      end
+    end
+  end
+`endif
+
   // test helpers
   task automatic send();
     if (stream.pending() != 0) fail("bench: chunks left outside a beat");

@@ -19,8 +19,12 @@ package kps_tb_model;
     bit          record_open;
     int          record_length;
 
+    // bank of slot 0 of each lane's next block, as the lane counts it
+    int          bank_offsets[];
+
     function new(int lane_count);
       lanes = lane_count;
+      bank_offsets = new[lanes];
       reset();
     endfunction
 
@@ -32,6 +36,7 @@ package kps_tb_model;
       record_open = 1'b0;
       record_length = 0;
       words.delete();
+      foreach (bank_offsets[lane]) bank_offsets[lane] = 0;
     endfunction
 
     function void push_beat(logic [255:0] data, logic [31:0] keep, logic [8:0] user, logic last);
@@ -127,6 +132,7 @@ package kps_tb_model;
         word[28] = truncated;
         word[63:32] = tag_base + 32'(lanes) * group_number + 32'(lane);
         words.push_back(word);
+        bank_offsets[lane] = (bank_offsets[lane] + (count == 8 ? 3 : count)) % 8;
       end
       group_number++;
       record_count = 0;
