@@ -1071,6 +1071,9 @@ module kps_tb;
     int group_beats;
     int stalled;
     int waited;
+    int held_blocks;
+    int offset;
+    int held[4];
 
     groups = 32;
     group_beats = RECORDS / 4;
@@ -1129,6 +1132,43 @@ module kps_tb;
     end
     send();
     drain();
+
+    // a write queue held full
+    // Lane 0 takes full blocks with an equal pair of 64-byte keys in banks 6
+    // and 7 and 4-byte keys in its other slots. Each block reads both banks on
+    // all 16 passes, and several blocks are in the ring while the next record
+    // of bank 7 arrives, so that bank's queue fills and is read while full.
+    // Chunk c of block n begins with byte n. A chunk lost from the queue leaves
+    // the one of block n - 16 at its address, which is lower and moves the
+    // record of bank 7 ahead of its partner.
+    held_blocks = 48;
+    held = queue_held[0][7];
+    offset = model.bank_offsets[0];
+    for (int block = 0; block < held_blocks; block++) begin
+      key_t pair;
+      int   bank7_slot;
+      int   bank6_slot;
+
+      pair = stream.random_key(64);
+      for (int chunk = 0; chunk < 16; chunk++) pair[4*chunk] = 8'(block);
+      bank7_slot = (15 - offset) % 8;
+      bank6_slot = (14 - offset) % 8;
+      for (int record = 0; record < RECORDS; record++) begin
+        int slot;
+        slot = record / LANES;
+        if (record % LANES == 0 && (slot == bank7_slot || slot == bank6_slot)) stream.add_record(pair);
+        else stream.add_record(stream.random_key(4));
+      end
+      offset = (offset + 3) % 8;
+    end
+    stream.end_run();
+    send();
+    drain();
+`ifdef KPS_BENCH_PROBES
+    foreach (held[entry]) held[entry] = queue_held[0][7][entry] - held[entry];
+    $display("backpressure: bank 7 of lane 0 full under a read for %0d cycles, with its head at entries 0 to 3 for %0d %0d %0d %0d",
+             held.sum(), held[0], held[1], held[2], held[3]);
+`endif
 
     // ingest FIFOs full
     // The runs of test_indices, with out_ready low, leave every lane waiting
