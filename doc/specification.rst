@@ -173,10 +173,12 @@ cycle when the target bank's write queue is full. No chunk is lost, because
 the serializer sends only on a credit. Both cases can be reached from the
 top's pins. A full write queue stops ingest only where the ring reads the
 bank in cycle after cycle, which needs several blocks whose tied records lie
-in that bank in the ring at once. Streams that give every lane the same
-block size never meet it (Write queues). Of the bench's runs it costs
-``lengths`` one lane cycle and none of the others (``make bench`` prints the
-count of each run). Under
+in that bank in the ring at once. Streams whose keys all have one length
+never meet it, whatever the block size (Write queues). Of the bench's runs
+it costs ``lengths`` one lane cycle, ``backpressure`` 314 and none of the
+others (``make bench`` prints the count of each run). The ``backpressure``
+run keeps the one tied pair of lane 0's full blocks in banks 6 and 7, so
+that every block in the ring reads bank 7 on each pass. Under
 egress back-pressure a full descriptor FIFO holds back only the beat that
 closes a group, and the other beats of the open group are still dealt. Since
 one descriptor entry can stand for two groups, a lane can then fill all 16

@@ -155,8 +155,8 @@ Open:
 - A full write queue can still stop a lane's ingest for a cycle where the
   ring reads one bank cycle after cycle, which needs several blocks whose
   tied records lie in that bank. Of the bench's runs, `lengths` loses one
-  lane cycle to it and the others none (`make bench` prints each run's
-  count).
+  lane cycle to it, `backpressure` 314 on purpose and the others none
+  (`make bench` prints each run's count).
 - The rate runs measure at the lane ports, which the sign-off bench cannot
   reach, so they run in `make bench` and CI but not in the sign-off's bench
   of twelve runs.
@@ -168,11 +168,12 @@ Open:
 - Of five lane mutants that survived the lane's sign-off run of main, a new
   case of the `backpressure` run catches two (bit 2 of the ingest FIFO's
   count, and `ing_credit` high in reset), so a run of the mutant check then
-  caught 29 of 30 and 18 of 20 (`runs/lane_mutants.rst`). Three are left: the
-  hold value of `res_data` between words, seen only at the lane port; a bit
-  of a length-table row, which changes no output by reasoning; and one write
-  queue's fourth entry loaded without a push, which can change the order of
-  tied keys but no stimulus tried so far caught it.
+  caught 29 of 30 and 18 of 20 (`runs/lane_mutants.rst`). A later case of the
+  same run holds bank 7's write queue of lane 0 full under reads and fails
+  on a copy of the RTL whose fourth entry of that queue loads without a
+  push. The mutant check has not been run again since. Two are left: the
+  hold value of `res_data` between words, seen only at the lane port, and a
+  bit of a length-table row, which changes no output by reasoning.
 - Three flops of the lane's sort network have their D input tied low
   (`u_ring.u_sort.g_column[0].u_stage.q[40]`, `g_column[1]` `q[41]` and
   `q[84]`), found by the scan shift trace.
