@@ -6,8 +6,9 @@
 # long or heavily loaded nets that repair on global-route parasitics left
 # within its estimate, and flat insertion delay at SS, where leaf buffers
 # that the clock-tree stage moved to the middle of their registers hang on
-# long input wires. This stage repairs them on the routed database and
-# routes only what it changed.
+# long input wires. This stage repairs them on the routed database, with the
+# input ports' hold for flat timing, and routes the layout again from its
+# guides.
 
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
@@ -46,19 +47,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Input ports' hold, over-constrained in this session only
-# Flat timing counts the port budgets from the mean clock arrival of both
-# levels' registers, which at SS comes about 7 ps before the top's own mean
-# that its SDC counts from. A scan-in path to an ingress register held
-# +6.4 ps at the top and missed flat by 0.6 ps. Here every input's earliest
-# arrival comes port_hold_offset before the SDC's, so that hold repair
-# leaves room for the flat reference. Sign-off and the later stages read
-# the SDC alone.
-set port_hold_offset 10.0
+# Flat timing counts the port budgets from the register nearest the mean
+# clock arrival of both levels' registers, which comes before the top's own
+# reference: on an earlier build a scan-in path held +2.8 ps in the top's
+# view and -22.8 ps flat at SS, and in_tvalid +7.3 ps and -6.9 ps at FF.
+# Every input's earliest arrival therefore comes earlier here, by the hold
+# ECO's offsets, so that the buffers go in with this stage's route and the
+# hold ECO finds nothing left. Sign-off and the later stages read the SDC
+# alone.
+set scan_hold_offset 30.0
+set port_hold_offset 16.0
 set port_reference [at_mean_arrival clk]
-set hold_ports [get_ports {rst_n in_tdata* in_tkeep* in_tuser* in_tlast in_tvalid out_ready \
-  scan_in*}]
-set_input_delay {*}$port_reference -min [expr {-$port_hold_offset}] -add_delay $hold_ports
-puts "eco: [llength $hold_ports] inputs held $port_hold_offset ps earlier, from [get_full_name [lindex $port_reference end]]"
+set scan_ports [get_ports scan_in*]
+set data_ports [get_ports {rst_n in_tdata* in_tkeep* in_tuser* in_tlast in_tvalid out_ready}]
+set_input_delay {*}$port_reference -min [expr {-$scan_hold_offset}] -add_delay $scan_ports
+set_input_delay {*}$port_reference -min [expr {-$port_hold_offset}] -add_delay $data_ports
+puts "eco: [llength $scan_ports] scan inputs held $scan_hold_offset ps and [llength $data_ports] others $port_hold_offset ps earlier, from [get_full_name [lindex $port_reference end]]"
 
 # Limits and margins
 # Flat insertion delay is judged on the late arrival at SS; the top's own
@@ -346,6 +350,49 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -skip_pin_sw
   -skip_buffer_removal -skip_gate_cloning
 report_corners repaired
 report_insertion repaired
+
+# Scan-out drivers
+# The tree stage moves each top chain's scan_out buffer to the chain's new
+# tail, which can leave it far from its port buffer. On the clean build of
+# 2026-12-24 one drove 139 um of wire, and after this stage's route it read
+# 330 ps of slew at SS against the kit's 320 ps. A BUFx2 or BUFx3 there
+# whose load reads more than scan_out_slew_limit takes a BUFx4f now, so
+# that it is placed and routed with the rest.
+set scan_out_slew_limit 270.0
+proc load_slew {inst} {
+  set worst 0.0
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return $worst
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set worst [expr {max($worst, [$vertex slew rise max] * 1e12, [$vertex slew fall max] * 1e12)}]
+  }
+  return $worst
+}
+set scan_out_sized 0
+foreach inst [$block getInsts] {
+  if {![string match scan_out_buffer_* [$inst getName]]
+      || ![regexp {^BUFx[23]_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
+    continue
+  }
+  set slew [load_slew $inst]
+  if {$slew > $scan_out_slew_limit} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour]
+    eco_report [format "scan-out driver %s: %.1f ps of slew at its load, now %s" [$inst getName] \
+      $slew [[$inst getMaster] getName]]
+    incr scan_out_sized
+  }
+}
+eco_report "scan-out drivers sized: $scan_out_sized"
 
 # 3. Placement
 # Cells that change only their threshold flavour keep their place and

@@ -363,21 +363,25 @@ global_connect
 # two iterations of 18 and 20 minutes over the whole die (557 and then 479
 # markers) the router stopped on DRT-1231, a pin with no access point, at
 # g_lane[4].u_spine/g_entry[0].data[215]_reg/D, a register that this stage
-# did not touch.
-set rerouted 0
-foreach net [$block getNets] {
-  incr rerouted [unroute_net $net]
-}
-hold_report "nets routed again from their guides: $rerouted"
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $build_dir/eco_hold_drc.rpt -droute_end_iter 24 \
-  -verbose 1} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-  set found [regexp -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {[llength $found]} {
-    hold_report "eco_hold: the router stopped on [lindex $found 1], which has no access point"
+# did not touch. Where the stage changed nothing, the wires stay.
+if {[llength $added] + [llength $changed] + $moved + $unrouted == 0} {
+  hold_report "nothing changed: the layout keeps its wires"
+} else {
+  set rerouted 0
+  foreach net [$block getNets] {
+    incr rerouted [unroute_net $net]
   }
-  error "eco_hold: detailed route failed: $message"
+  hold_report "nets routed again from their guides: $rerouted"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/eco_hold_drc.rpt -droute_end_iter 24 \
+    -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set found [regexp -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $found]} {
+      hold_report "eco_hold: the router stopped on [lindex $found 1], which has no access point"
+    }
+    error "eco_hold: detailed route failed: $message"
+  }
 }
 save_stage eco_hold

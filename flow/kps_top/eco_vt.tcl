@@ -29,8 +29,13 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Paths within the margin (ps) at SS take the swaps, a few rounds at most.
+# A cell whose output holds less than hold_guard (ps) of hold slack keeps
+# its flavour, because the hold ECO that follows should find nothing to
+# repair and leave the layout unrouted.
 set setup_margin 5.0
+set hold_guard 15.0
 set rounds 4
+set guarded {}
 set db [ord::get_db]
 set report $build_dir/eco_vt.rpt
 file delete $report
@@ -82,6 +87,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {$faster eq "NULL"} {
         continue
       }
+      if {[get_property $pin slack_min] < $hold_guard} {
+        lappend guarded [$cell getName]
+        continue
+      }
       $cell swapMaster $faster
       lappend swapped [list [$cell getName] $master [$faster getName]]
       incr count
@@ -129,7 +138,7 @@ foreach line [split $slews \n] {
 vt_report "slew: $count drivers swapped; [sta::max_slew_violation_count] pins over their limit after"
 
 report_corners after
-vt_report "cells swapped: [llength $swapped]"
+vt_report "cells swapped: [llength $swapped]; kept for hold: [llength [lsort -unique $guarded]]"
 foreach swap $swapped {
   vt_report [join $swap " "]
 }
