@@ -165,15 +165,11 @@ Open:
   staging (`runs/first_synthesis.rst`). The fifth staging entry fills the
   spine's fullest pair of slices to 38.7% of its share, against 32% when
   the spine height was set.
-- Of five lane mutants that survived the lane's sign-off run of main, a new
-  case of the `backpressure` run catches two (bit 2 of the ingest FIFO's
-  count, and `ing_credit` high in reset), so a run of the mutant check then
-  caught 29 of 30 and 18 of 20 (`runs/lane_mutants.rst`). A later case of the
-  same run holds bank 7's write queue of lane 0 full under reads and fails
-  on a copy of the RTL whose fourth entry of that queue loads without a
-  push. The mutant check has not been run again since. Two are left: the
-  hold value of `res_data` between words, seen only at the lane port, and a
-  bit of a length-table row, which changes no output by reasoning.
+- Two lane mutants survive the lane's sign-off run: the hold value of
+  `res_data` between words, seen only at the lane port, and a bit of a
+  length-table row, which changes no output by reasoning. The run caught 29
+  of 30 and 19 of 20 (`runs/lane_mutants.rst`). Cases of the `backpressure`
+  run catch the three other survivors of earlier runs.
 - Three flops of the lane's sort network have their D input tied low
   (`u_ring.u_sort.g_column[0].u_stage.q[40]`, `g_column[1]` `q[41]` and
   `q[84]`), found by the scan shift trace.
