@@ -4,7 +4,7 @@ Lane mutant survivors
 The mutant check of ``signoff/kps_lane.toml`` left five survivors. Three of
 them now fail the ``backpressure`` run, and two cannot reach the top's pins.
 The lane's sign-off run on the bench with all three cases (``signoff run
-signoff/kps_lane.toml -j 4 --record``, at ``1985c9c``) caught 29 of 30
+signoff/kps_lane.toml -j 4 --record``, at ``07a02ff``) caught 29 of 30
 mutants and 19 of 20 control mutants, and its survivors are the two below.
 It passed with 28 checks.
 
