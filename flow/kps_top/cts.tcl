@@ -911,23 +911,27 @@ global_connect
 # layer and the neighbours that the router gives each one. The column nets
 # keep the default rule: they reach the lane clock pins among the lanes'
 # dense signal pins, where the wider rule overflowed global routing until the
-# router dropped it net by net.
+# router dropped it net by net. M4 and M5 keep their width under the rule,
+# because the kit allows only rectangles there (RECTONLY): with the wider
+# width the detailed route kept 21 Rect Only markers on M5 through its
+# last iterations, and no other net is wider there.
 set trunk_widths {}
 set trunk_spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [[$db getTech] findLayer $name]
-  lappend trunk_widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  set factor [expr {$name in {M4 M5} ? 1.0 : 2.0}]
+  lappend trunk_widths $name [expr {$factor * [$layer getWidth] / $dbu}]
   lappend trunk_spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name lane_trunk_2w2s -width $trunk_widths -spacing $trunk_spacings
+create_ndr -name lane_trunk -width $trunk_widths -spacing $trunk_spacings
 set trunk_nets 0
 foreach inst [$block getInsts] {
   if {[string match lane_clock_* [$inst getName]] && ![string match lane_clock_column_* [$inst getName]]} {
-    assign_ndr -ndr lane_trunk_2w2s -net [[[$inst findITerm Y] getNet] getName]
+    assign_ndr -ndr lane_trunk -net [[[$inst findITerm Y] getNet] getName]
     incr trunk_nets
   }
 }
-puts "lane trunk: $trunk_nets nets on twice the width and spacing"
+puts "lane trunk: $trunk_nets nets on twice the spacing, and twice the width on M6 and M7"
 
 estimate_parasitics -placement
 file delete $build_dir/cts.rpt
