@@ -13,7 +13,7 @@
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
 source $platform_dir/liberty_suppressions.tcl
-set_thread_count 11
+set_thread_count 14
 
 # Views at the slow and fast corners
 define_corners slow fast
