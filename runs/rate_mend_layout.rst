@@ -284,9 +284,31 @@ On global-route parasitics the lane pins of the west and east columns read
 all six lie between 142.0 and 142.4 ps. The top is not routed in detail in
 this record.
 
-Its detailed route (``make top-route``, 14 threads) started at the end of
-the session that made this record. The router's markers fell from 22,764
-after its first iteration to 3,186 and 2,177 after the next two, in about an
-hour, and the run was stopped there, unfinished. It starts again from the
-global route's database.
+Its detailed route (``make top-route``, 14 threads) was first stopped
+unfinished after three iterations by the end of a session, and then run
+again from the global route's database. The router's markers went:
+
+.. code-block:: text
+
+   iteration 0  22,764   30 min
+   iteration 1   3,186   14 min
+   iteration 2   2,177   10 min
+   iteration 3     131    7 min
+   iteration 4      31    2 min
+   iteration 5      28   14 min, guide tiles, one thread
+   iteration 6      22   10 min, guide tiles, one thread
+     Viol/Layer          M3     M5
+     Metal Spacing        1      0
+     Rect Only            0     21
+
+The 21 Rect Only markers on M5 stayed from the fourth iteration on, while
+the router worked on the others one tile at a time. M4 and M5 are
+rectangle-only layers in the kit, and the trunk's rule gave its nets twice
+the width there, so a wide wire meets narrower via landings. No earlier
+route of the top, all without the rule, left such a marker. With up to 24
+iterations at about ten minutes each the run would have gone on for hours
+on markers that it did not move, so it was stopped in its seventh iteration
+and nothing was saved. The trunk's rule now keeps the width of M4 and M5
+and doubles only the spacing there, with twice the width on M6 and M7, and
+the top's stages run again from the tree stage.
 

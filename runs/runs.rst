@@ -391,3 +391,13 @@ flow reports it.
      - 
      - 529 hold buffers in repair
      - `rate_mend_layout.rst`
+   * - rate mend: top detailed route with the trunk wide on M4 to M7
+     - kps_top
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 22 markers (21 Rect Only on M5), iteration 6
+     - trunk rule made narrow on M4 and M5
+     - `rate_mend_layout.rst`
