@@ -270,6 +270,14 @@ report_corners "repaired, inputs held early,"
 # 2026-12-24 one drove 139 um of wire to its port buffer, 330 ps at SS
 # against the kit's 320 ps, after the threshold swaps. Such a driver takes
 # a stronger size here, where placement and routing follow.
+#
+# A stronger driver does not help where the wire itself sets the slew. On
+# the rate mend's build a BUFx8 in a scan-out chain of repeaters drove
+# 200 um to the next one, which read 334 ps at SS and still 326 ps at FF.
+# A two-pin net longer than repeater_length gets a copy of its driver
+# halfway along instead.
+set repeater_length 80.0
+set repeaters {}
 utl::redirectStringBegin
 report_check_types -max_slew -violators -scenes slow
 set slews [utl::redirectStringEnd]
@@ -284,6 +292,44 @@ foreach line [split $slews \n] {
   set inst [sta::sta_to_db_inst [$driver instance]]
   if {[regexp {^BUFx[23]_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
     $inst swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$flavour]
+    continue
+  }
+  if {![regexp {^(.*)/([^/]+)$} [string map {\\ ""} $name] -> load_name load_pin]} {
+    continue
+  }
+  set load_iterm [[$block findInst $load_name] findITerm $load_pin]
+  set net [$load_iterm getNet]
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0
+      || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    hold_report "slew at $name: not a two-pin net behind a buffer, left as it is"
+    continue
+  }
+  lassign [$inst getLocation] dx dy
+  lassign [[$load_iterm getInst] getLocation] lx ly
+  set length [expr {double(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+  if {$length < $repeater_length} {
+    hold_report [format "slew at %s: %.1f um of wire, left as it is" $name $length]
+    continue
+  }
+  set index [llength $repeaters]
+  set repeater [odb::dbInst_create $block [$inst getMaster] slew_repeater_$index]
+  set repeater_net [odb::dbNet_create $block slew_repeater_${index}_net]
+  [$repeater findITerm A] connect $net
+  $load_iterm disconnect
+  $load_iterm connect $repeater_net
+  [$repeater findITerm Y] connect $repeater_net
+  $repeater setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+  $repeater setPlacementStatus PLACED
+  lappend repeaters [list $repeater $net $repeater_net]
+  hold_report [format "slew at %s: %.1f um from %s, repeater %s halfway" $name $length \
+    [$inst getName] [$repeater getName]]
+}
+if {[llength $repeaters]} {
+  global_connect
+  foreach entry $repeaters {
+    lassign $entry repeater net repeater_net
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    est::estimate_parasitic_net [get_nets [$repeater_net getName]]
   }
 }
 hold_report "slew: [sta::max_slew_violation_count] pins over their limit at SS after sizing"
