@@ -906,21 +906,21 @@ global_connect
 # Lane trunk rule
 # On a routed top the branch from the centre buffer to the west lane column
 # came out 30 ps later than its twin to the east, where the wire estimate
-# here had the lane pins within 3 ps. The trunk's nets get twice the width
-# and spacing on the clock layers, so that their delay depends less on the
-# layer and the neighbours that the router gives each one. The column nets
-# keep the default rule: they reach the lane clock pins among the lanes'
-# dense signal pins, where the wider rule overflowed global routing until the
-# router dropped it net by net. M4 and M5 keep their width under the rule,
-# because the kit allows only rectangles there (RECTONLY): with the wider
-# width the detailed route kept 21 Rect Only markers on M5 through its
-# last iterations, and no other net is wider there.
+# here had the lane pins within 3 ps. The trunk's nets get twice the
+# spacing on the clock layers, so that their delay depends less on the
+# neighbours that the router gives each one. The column nets keep the
+# default rule: they reach the lane clock pins among the lanes' dense signal
+# pins, where a wider rule overflowed global routing until the router
+# dropped it net by net. The width stays at the minimum, because no double
+# width is legal in the kit: M4 and M5 allow only rectangles, where wide
+# wires left 21 Rect Only markers that the detailed router carried on, and
+# the width tables of M6 and M7 skip from 1 to 5 times the minimum, where the
+# sign-off's DRC found M6.W.3 at the centre of the trunk.
 set trunk_widths {}
 set trunk_spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [[$db getTech] findLayer $name]
-  set factor [expr {$name in {M4 M5} ? 1.0 : 2.0}]
-  lappend trunk_widths $name [expr {$factor * [$layer getWidth] / $dbu}]
+  lappend trunk_widths $name [expr {[$layer getWidth] / double($dbu)}]
   lappend trunk_spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name lane_trunk -width $trunk_widths -spacing $trunk_spacings
@@ -931,7 +931,7 @@ foreach inst [$block getInsts] {
     incr trunk_nets
   }
 }
-puts "lane trunk: $trunk_nets nets on twice the spacing, and twice the width on M6 and M7"
+puts "lane trunk: $trunk_nets nets on twice the spacing"
 
 estimate_parasitics -placement
 file delete $build_dir/cts.rpt
