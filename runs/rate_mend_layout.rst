@@ -312,3 +312,135 @@ and nothing was saved. The trunk's rule now keeps the width of M4 and M5
 and doubles only the spacing there, with twice the width on M6 and M7, and
 the top's stages run again from the tree stage.
 
+
+Top routed on the final lane
+----------------------------
+
+``make top-final`` ran the top's stages again from the tree stage, with the
+trunk's rule narrow on M4 and M5, the timing ECO on 14 threads holding the
+inputs early by the hold ECO's offsets, and the threshold swaps kept off
+cells with under 15 ps of hold slack. Stage times are on 14 threads for the
+routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - setup at SS
+     - hold
+     - notes
+   * - tree stage
+     - 581 s
+     - +17.7 ps
+     - +7.1 ps (SS), +3.7 ps (FF)
+     - 932 hold buffers; lane pins 256.4 ps mean at SS, spread 2.9 ps
+   * - global route and repair
+     - 727 s
+     - +12.6 ps
+     - +16.1 ps (SS), +9.6 ps (FF)
+     - 1,213 hold buffers; lane pins 268.5 to 274.5 ps at SS
+   * - detailed route
+     - 3,634 s
+     - -27.0 ps
+     - -15.7 ps (SS), -20.4 ps (FF)
+     - 0 markers after seven iterations; extracted, before the ECO; 55
+       pins over the slew limit
+   * - timing ECO
+     - 4,143 s
+     - +23.7 ps
+     - +22.2 ps (SS), +6.6 ps (FF)
+     - 139 cells added (51 of them hold buffers), 53 resized; the whole
+       layout routed again from its guides, 0 markers
+   * - threshold swaps
+     - 74 s
+     - +23.7 ps
+     - +6.6 ps (FF)
+     - no path within 5 ps; two slew drivers to the low flavour, one pin
+       left over the limit
+   * - hold ECO
+     - 101 s
+     - +23.7 ps
+     - +6.6 ps (FF)
+     - nothing changed, so the wires stayed and no route ran
+
+The detailed route showed no Rect Only marker. On the extracted parasitics of
+the ECO the lane pins read 242.5 ps at SS and 153.2 ps at FF, and the hold
+ECO's estimate puts the lane flops 21.5 ps (SS) and 10.9 ps (FF) before the
+top flops' mean. With the inputs held early, one input path keeps 0.1 ps of
+the 4 ps margin at FF, which repair did not raise.
+
+Sign-off of this layout
+-----------------------
+
+``signoff run signoff/kps_top.toml -j 7 --record`` on this layout failed two
+checks, each at one place:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst wire8232/A 0.3344 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst wire8232/A 0.3277 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst wire8232/A 0.3263 ns (at most 0.32)
+    FAIL  drc          3 of 4 items passed, 2682 s
+            fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+              at (197.04, 129.49) in kps_top, (196.64, 129.49) in kps_top; stock blocks have none
+            note: the deck ran on 214 of the die's 1066 windows; --seed draws others
+    figures: synth_cells=33076 cell_area_um2=8533.8 wire_length_um=5.5777e+05 power_mw=331.63
+             setup_slack_ns=0.023703 hold_slack_ns=0.006552 timed_endpoints=58682 ingress_gbps_per_lane=4
+    SIGNOFF FAIL kps_top (not signed off): 27 passed; failed: drc, electrical
+
+Since the run failed, its figures were not kept in ``runs/signoff.csv``,
+which still holds those of the last build signed off.
+
+The DRC markers lie at the die's centre, where the trunk starts, and the
+trunk's nets are the only ones that the flow makes wider on M6. The width
+tables of M6 and M7 allow 1, 5, 9 and more times the minimum
+width, and the deck flags even multiples, so the double width is illegal
+there as well as on the rectangle-only M4 and M5. The deck judged 214 of
+1066 windows, so other trunk segments may break it too. The trunk's rule
+now keeps the minimum width on every layer and doubles only the spacing.
+Whether the lane columns then stay within 10 ps of each other is to be
+measured on the next routed top.
+
+The slew miss is at ``wire8232``, a repeater in the chain from
+``scan_out_buffer_145`` to the port ``scan_out[145]``, which global-route
+repair built. Its input net is
+200 um long, from a BUFx8 at (283.5, 121.2) to a BUFx12f at (383.4, 20.5), with
+31.4 fF of wire and one load. The slew is almost the same at FF as at SS,
+so the wire sets it, and the threshold swap of its driver could not mend
+it. The hold ECO stage now puts a copy of the driver halfway along such a
+net. Its run on this layout added ``slew_repeater_0`` (a BUFx8 halfway
+along) and began to route the whole layout again from the guides. It was
+stopped in the router's second iteration, to leave the machine to the
+sign-off run, so the repair is not yet routed.
+
+Project checks on this layout
+-----------------------------
+
+``make -k signoff-checks`` on the same layout (``build/flat_checks``):
+
+.. code-block:: text
+
+   xcheck: outputs known for 1113 cycles, XCHECK PASS
+   check-targets, check-targets-top: PASS
+   scan shift: lane 24 chains of at most 255 flops, top 184 chains of at most 360, PASS
+   flat timing SS func: setup +23.7 ps, hold +15.7 ps; FF func and shift: hold +0.4 ps
+     (g_lane[1].u_lane/res_data[20]_reg to g_lane[1].u_spine/result_data[20]_reg)
+   flat insertion: 575.7 ps at SS (u_dealer/deal_data[57]_reg), limit 595
+   flat skew: 108.2 ps at SS, 96.7 ps at TT, 94.8 ps at FF, limit 100   FAIL at SS
+   hold buffers: 6.74% of the flat cell area, limit 10%
+   SLVT share: 0% at both levels, limit 25%
+
+At SS the lanes' flops read 484.5 to 493.9 ps on average, the middle column
+the earlier, and the SRAMs 471.0 to 480.4 ps. The top's own flops span
+472.2 to 575.7 ps, 103.5 ps, so the top's tree alone breaks the limit. Its
+latest registers sit behind leaf clones of the tree stage: the clock path to
+``u_dealer/deal_data[57]_reg`` passes ``clkbuf_3_4_0_u_dealer/deal_clk``,
+which drives 47.4 fF, and then ``clock_leaf_clone_0``, whose stage takes
+77.7 ps for a load of 4.8 fF, so most of it is the clone's input wire. The
+framer's ``clock_leaf_clone_39`` takes 66.8 ps the same way. The timing
+ECO moves such buffers toward their drivers only for registers near the
+595 ps insertion limit, and these are at 575 ps, so it left them. The next
+step is to give that move a target from the earliest sink as well, which
+has not been tried.

@@ -401,3 +401,34 @@ flow reports it.
      - 22 markers (21 Rect Only on M5), iteration 6
      - trunk rule made narrow on M4 and M5
      - `rate_mend_layout.rst`
+   * - rate mend: top routed with the trunk narrow on M4 and M5
+     - kps_top
+     - detailed route, extracted
+     - -27.0
+     - 
+     - -15.7 (SS), -20.4 (FF)
+     - 
+     - 0 markers
+     - 55 pins over the slew limit before the ECO
+     - `rate_mend_layout.rst`
+   * - rate mend: top timing ECO, swaps and hold ECO
+     - kps_top
+     - final stage
+     - +23.7
+     - 0
+     - +22.2 (SS), +6.6 (FF)
+     - 
+     - 0 markers
+     - 139 cells added, 53 resized; hold ECO changed nothing
+     - `rate_mend_layout.rst`
+   * - rate mend: top sign-off run
+     - kps_top
+     - sign-off run
+     - +23.7
+     - 0
+     - +6.6 (FF)
+     - 
+     - 2 (M6.W.3)
+     - FAIL drc and electrical (one pin at 334.4 ps slew, SS); flat skew 108.2 ps at SS
+     - `rate_mend_layout.rst`
+

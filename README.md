@@ -12,8 +12,8 @@ chunk of every tied key.
 ![kps_top as routed: six lanes in two rows with their eight SRAMs each, the spine slices between the rows, the west and east columns of top logic, and the clock tree](runs/kps_top_final.png)
 
 Status: release 1.1 (below) is signed off, on the build that
-`runs/signoff_rebuild.rst` records. Main has moved on from it, and its RTL
-and constraints are not yet laid out at the top.
+`runs/signoff_rebuild.rst` records. Main has moved on from it, and its top
+is laid out but not yet signed off.
 
 Main mends two ingest-rate faults and one constraint found on release 1.1
 (`doc/design_review.rst`, Found after release 1.1):
@@ -34,19 +34,29 @@ The workload's rate is now counted at the lane ports in steady state
 110.592 x 111.78 um.
 
 The lane is laid out again from this RTL (its stages' inputs as at `71d3cb5`)
-and reads `SIGNOFF PASS kps_lane` (28 passed), with setup +28.9 ps at SS, hold +3.4 ps at FF and 52.05 mW in
-the workload (`runs/rate_mend_layout.rst`, recorded in `runs/signoff.csv`).
-The top is placed, its tree built and globally routed on this lane, with
-setup +17.1 ps at SS, hold +16.1 ps (SS) and +0.9 ps (FF) on global-route
-parasitics and no overflow. It is not routed in detail, so there is no top
-sign-off, flat check or release from this RTL yet, and `signoff/pending`
-says so.
+and reads `SIGNOFF PASS kps_lane` (28 passed) at `07a02ff`, with setup
++28.9 ps at SS, hold +3.4 ps at FF and 52.05 mW in the workload
+(`runs/rate_mend_layout.rst`, recorded in `runs/signoff.csv`).
+
+The top is routed on this lane, through its timing ECO, threshold swaps and
+hold ECO, at `2a3158d` (`runs/rate_mend_layout.rst`, Top routed on the final
+lane), with setup +23.7 ps at SS and hold +6.6 ps at FF in the top's view.
+Its sign-off run passed 27 checks and failed two, each at one place. DRC
+found two M6.W.3 markers at the die's centre, where the lane trunk's rule
+gave M6 twice the minimum width, which the kit does not allow. Electrical
+found one pin over the slew limit, a scan-out repeater's input at 334.4 ps
+at SS against 320 ps, where a 200 um wire sets the slew. The project's checks
+on it pass except the flat skew, 108.2 ps at SS against 100 ps (96.7 ps at
+TT), because the top's own flops spread 103.5 ps. The trunk's rule now
+doubles only the spacing, and the hold ECO puts a repeater halfway along
+such a wire. Neither is routed yet, so the top is not signed off, there is
+no release from this RTL yet, and `signoff/pending` lists the misses.
 
 The clean build for release 1.2 of the earlier RTL (`runs/release_1_2_build.rst`)
 read SIGNOFF PASS at both levels at `377be80`, with the flat skew at
-104.3 ps against 100 ps. Its cause, a late routed branch of the lane trunk,
-is met in the new top flow by a wider trunk rule and a report of the lane
-pins at global route, not yet tried on a routed top.
+104.3 ps against 100 ps, from a late routed branch of the lane trunk. On the
+new build the lane columns' flops lie within 10 ps of each other at SS, and
+the skew comes from the top's own tree.
 
 ## Releases
 
@@ -129,19 +139,21 @@ Closed on main since:
 - the lane's input budgets derived from the clock budget's spreads, and the
   lane laid out again to SIGNOFF PASS against them.
 
-`signoff/pending` holds two rows, for the top's layout and the flat skew.
+`signoff/pending` holds four rows: the top's DRC and slew misses, the
+top's layout as a whole, and the flat skew.
 
 Open:
-- The top from main's RTL is globally routed; detailed routing, the ECO
-  stages, the top's sign-off run, the flat checks, `make handoff` and
-  release 1.2 are still to run. One `make signoff` from an empty build
-  folder has not yet been run end to end on one commit.
-- The flat skew of the earlier RTL's clean build was 104.3 ps at SS against
-  100 ps (`runs/release_1_2_build.rst`), because the routed branch of the
-  lane trunk to the west lane column arrived about 30 ps late. The trunk's
-  nets above the columns now take twice the width and spacing, and the
-  global-route stage reports every lane clock pin; the effect is not yet
-  measured on a routed top.
+- The top from main's RTL is routed and its ECO stages ran, but its
+  sign-off run failed DRC (M6.W.3 on the lane trunk's double-width M6) and
+  slew (one scan-out repeater input, 334.4 ps at SS). The fixes for both
+  are in the flow and not yet routed. The top's passing sign-off, `make
+  handoff` and release 1.2 are still to come. One `make signoff` from an
+  empty build folder has not yet been run end to end on one commit.
+- The flat skew is 108.2 ps at SS against 100 ps on that build (96.7 ps at
+  TT, 94.8 ps at FF). The lane columns' flops lay within 10 ps of each
+  other, and the excess is the top's own tree: its flops spread 103.5 ps,
+  the latest behind leaf buffers with long input wires in the dealer and
+  framer. No fix has been tried yet.
 - The eight-lane derivative `kps_top8` is not part of main. Its placement
   study is recorded in `runs/kps_top8_placement.rst`.
 
