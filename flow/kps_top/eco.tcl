@@ -242,9 +242,48 @@ proc arrivals_below {inst} {
   return [list $earliest $latest]
 }
 
+# The target also keeps the flat skew: no register later than the earliest
+# sink plus skew_limit less skew_margin. On the first routed build of this
+# RTL the top's own flops spread 103.5 ps at SS, and its latest sat behind
+# leaf buffers with 67 to 78 ps stages that the insertion target alone left.
+# A lane's earliest flop is estimated from its clock pin and the lane's
+# measured latency, less lane_early: in that measurement the lane's flops
+# span 201.3 to 238.4 ps around a mean of 216.8 ps at SS.
+set skew_limit 100.0
+set skew_margin 8.0
+set lane_early 15.5
+set channel [open $build_dir/lane_latency_SS.txt]
+set lane_latency [string trim [read $channel]]
+close $channel
 sta::worst_slack_cmd max
+set earliest_sink 1e9
+set earliest_name ""
+foreach pin [all_registers -clock_pins] {
+  set arrival [late_arrival $pin]
+  if {$arrival ne "" && $arrival < $earliest_sink} {
+    set earliest_sink $arrival
+    set earliest_name [get_full_name $pin]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} {
+    continue
+  }
+  set arrival [late_arrival [get_pins [$inst getName]/clk]]
+  if {$arrival eq ""} {
+    error "eco: no clock arrival at [$inst getName]/clk"
+  }
+  set lane_earliest [expr {$arrival + $lane_latency - $lane_early}]
+  if {$lane_earliest < $earliest_sink} {
+    set earliest_sink $lane_earliest
+    set earliest_name "[$inst getName] (estimate)"
+  }
+}
+set skew_target [expr {$earliest_sink + $skew_limit - $skew_margin}]
 set clock_moves {}
-set target [expr {$insertion_limit - $insertion_margin}]
+set target [expr {min($insertion_limit - $insertion_margin, $skew_target)}]
+eco_report [format "clock move target %.1f ps at SS: earliest sink %.1f ps at %s" $target \
+  $earliest_sink $earliest_name]
 set clock_net [[$block findBTerm clk] getNet]
 foreach entry [clock_tree_buffers $clock_net 0] {
   lassign $entry inst input
