@@ -259,6 +259,9 @@ sta::worst_slack_cmd max
 set earliest_sink 1e9
 set earliest_name ""
 foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
   set arrival [late_arrival $pin]
   if {$arrival ne "" && $arrival < $earliest_sink} {
     set earliest_sink $arrival
