@@ -444,3 +444,32 @@ ECO moves such buffers toward their drivers only for registers near the
 595 ps insertion limit, and these are at 575 ps, so it left them. The next
 step is to give that move a target from the earliest sink as well, which
 has not been tried.
+
+Skew target for the timing ECO
+------------------------------
+
+The timing ECO's clock-buffer move now takes its target from the flat skew
+as well: no top register later than the earliest sink plus 100 ps less an
+8 ps margin. The earliest sink is the earliest top register, or a lane's
+clock pin plus the lane's measured latency (216.8 ps at SS) less 15.5 ps,
+since the lane's flops span 201.3 to 238.4 ps in that measurement.
+
+A probe ran the ECO's first step alone, without placement or routing, on
+the routed database of this layout (``route.odb`` and its SPEF, trunk rule
+still twice as wide on M6 and M7). Its first version counted the lanes' own
+clock pins, which ``all_registers`` returns for the lane's timing view, as
+the earliest sinks (255.0 ps), and moved 380 buffers up to the tree's root.
+They are now left out. The second run reads:
+
+.. code-block:: text
+
+   before insertion at SS: latest top register 574.9 ps at u_framer/frame_push_reg/CLK
+   clock move target 548.3 ps at SS: earliest sink 456.3 ps at g_lane\[1\].u_lane (estimate)
+   clock buffer clock_leaf_clone_31 moved 4 tenths of the way ...: input wire 53.2 ps, registers below 574.9 to 574.9 ps, farthest 47.3 um
+   clock buffer clock_leaf_clone_0 moved 4 tenths of the way ...: input wire 42.6 ps, registers below 571.8 to 572.1 ps, farthest 49.1 um
+   clock buffers moved, insertion at SS: latest top register 545.5 ps at u_framer/frame_descriptor[10]_reg/CLK
+
+Eleven buffers moved, nine of them leaf clones and a leaf of the dealer
+with input wires of 31 to 53 ps. The figures after the move are on
+placement estimates for the moved nets, which read low against extraction,
+so the routed skew is still to be measured.

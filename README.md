@@ -153,7 +153,10 @@ Open:
   TT, 94.8 ps at FF). The lane columns' flops lay within 10 ps of each
   other, and the excess is the top's own tree: its flops spread 103.5 ps,
   the latest behind leaf buffers with long input wires in the dealer and
-  framer. No fix has been tried yet.
+  framer. The timing ECO now moves such buffers toward their drivers for
+  the skew too. On that build's routed database, before the ECO, a probe of
+  this step moved 11 of them and brought the latest top register from
+  574.9 to 545.5 ps on estimates. It is not yet routed.
 - The eight-lane derivative `kps_top8` is not part of main. Its placement
   study is recorded in `runs/kps_top8_placement.rst`.
 
