@@ -469,7 +469,8 @@ They are now left out. The second run reads:
    clock buffer clock_leaf_clone_0 moved 4 tenths of the way ...: input wire 42.6 ps, registers below 571.8 to 572.1 ps, farthest 49.1 um
    clock buffers moved, insertion at SS: latest top register 545.5 ps at u_framer/frame_descriptor[10]_reg/CLK
 
-Eleven buffers moved, nine of them leaf clones and a leaf of the dealer
-with input wires of 31 to 53 ps. The figures after the move are on
+Eleven buffers moved: eight leaf clones (input wires of 14 to 53 ps), a
+leaf of the dealer (41 ps) and two buffers of one clock gate's branch
+(10 ps). The figures after the move are on
 placement estimates for the moved nets, which read low against extraction,
 so the routed skew is still to be measured.
