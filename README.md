@@ -48,9 +48,11 @@ found one pin over the slew limit, a scan-out repeater's input at 334.4 ps
 at SS against 320 ps, where a 200 um wire sets the slew. The project's checks
 on it pass except the flat skew, 108.2 ps at SS against 100 ps (96.7 ps at
 TT), because the top's own flops spread 103.5 ps. The trunk's rule now
-doubles only the spacing, and the hold ECO puts a repeater halfway along
-such a wire. Neither is routed yet, so the top is not signed off, there is
-no release from this RTL yet, and `signoff/pending` lists the misses.
+doubles only the spacing, the hold ECO puts a repeater halfway along such a
+wire, and the timing ECO moves late leaf buffers toward their drivers for
+the skew too. None of the three is routed yet, so the top is not signed
+off, there is no release from this RTL yet, and `signoff/pending` lists the
+misses.
 
 The clean build for release 1.2 of the earlier RTL (`runs/release_1_2_build.rst`)
 read SIGNOFF PASS at both levels at `377be80`, with the flat skew at
