@@ -474,3 +474,11 @@ leaf of the dealer (41 ps) and two buffers of one clock gate's branch
 (10 ps). The figures after the move are on
 placement estimates for the moved nets, which read low against extraction,
 so the routed skew is still to be measured.
+
+With the spacing-only trunk rule (``fcc2554``), ``make top-groute`` ran the
+tree stage and global route again (609 s for the global route). Both read
+as before: setup +12.6 ps at SS, hold +16.1 ps (SS) and +9.6 ps (FF) after
+repair with 1,213 hold buffers, and the lane pins at 268.5 to 274.5 ps at
+SS, since the global route's parasitics take no account of a wire's width.
+Its detailed route, the ECO stages with the slew repeater and the skew
+target, and the sign-off run are next.
