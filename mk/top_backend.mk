@@ -74,7 +74,7 @@ $(TOP_BACKEND)/route.spef: $(TOP_BACKEND)/route_spef.inputs
 	  $(TOP_BACKEND_OPENROAD) -log $(TOP_BACKEND)/route_spef.log flow/kps_top/eco_parasitics.tcl
 
 $(TOP_BACKEND)/eco.inputs: top-backend-force $(TOP_BACKEND)/route.odb $(TOP_BACKEND)/route.spef \
-  $(TOP_BACKEND)/lane_latency_SS.txt flow/kps_top/eco.tcl $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
+  $(TOP_BACKEND)/lane_latency_SS.txt flow/kps_top/eco.tcl flow/kps_top/repeater.tcl $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
 	$(top_backend_stamp)
 
 $(TOP_BACKEND)/eco.odb: $(TOP_BACKEND)/eco.inputs
@@ -102,7 +102,7 @@ $(TOP_BACKEND)/eco_vt.odb: $(TOP_BACKEND)/eco_vt.inputs
 # Hold repair of the input ports for the flat reference, routing only the
 # nets that it changes
 $(TOP_BACKEND)/eco_hold.inputs: top-backend-force $(TOP_BACKEND)/eco_vt.odb $(TOP_BACKEND)/eco.spef \
-  $(TOP_BACKEND)/lane_latency_SS.txt $(TOP_BACKEND)/lane_latency_FF.txt flow/kps_top/eco_hold.tcl $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
+  $(TOP_BACKEND)/lane_latency_SS.txt $(TOP_BACKEND)/lane_latency_FF.txt flow/kps_top/eco_hold.tcl flow/kps_top/repeater.tcl $(TOP_BACKEND_LANE_VIEWS) $(TOP_BACKEND_SETUP)
 	$(top_backend_stamp)
 
 $(TOP_BACKEND)/eco_hold.odb: $(TOP_BACKEND)/eco_hold.inputs

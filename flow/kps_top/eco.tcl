@@ -12,6 +12,7 @@
 
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
+source $flow_dir/kps_top/repeater.tcl
 source $platform_dir/liberty_suppressions.tcl
 set_thread_count 14
 
@@ -381,6 +382,34 @@ foreach move $clock_moves {
   }
 }
 report_insertion "clock buffers moved,"
+
+# Long two-pin nets
+# A net's wire can read far slower after this stage's whole-die route than
+# on the route that the stage starts from. On the rate mend's build a BUFx8
+# in a scan-out chain of repeaters drove 200.6 um to the next one: 191.7 ps
+# of slew at SS on the extracted route, and 334.4 ps at sign-off after this
+# stage's route (limit 320). Every two-pin signal net behind a buffer that
+# spans more than long_net_length therefore gets a copy of its driver
+# halfway along here, where repair, placement and routing follow.
+set long_net_length 180.0
+set long_nets {}
+foreach net [$block getNets] {
+  set found [two_pin_buffer_net $net]
+  if {[llength $found] && [lindex $found 2] > $long_net_length} {
+    lappend long_nets $found
+  }
+}
+set repeaters {}
+foreach found $long_nets {
+  lassign $found driver load_iterm length
+  set entry [add_halfway_repeater $driver $load_iterm long_net_repeater_[llength $repeaters]]
+  lappend repeaters $entry
+  eco_report [format "long net %s: %.1f um from %s to %s, repeater %s halfway" \
+    [[lindex $entry 1] getName] $length [$driver getName] [[$load_iterm getInst] getName] \
+    [[lindex $entry 0] getName]]
+}
+estimate_repeater_nets $repeaters
+eco_report "long nets split: [llength $repeaters]"
 
 # 2. Slew, setup and hold
 # Repairs that reconnect pins within a cell or between cells that stay

@@ -25,6 +25,7 @@
 
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/kps_top/setup.tcl
+source $flow_dir/kps_top/repeater.tcl
 source $platform_dir/liberty_suppressions.tcl
 set_thread_count 14
 
@@ -298,40 +299,22 @@ foreach line [split $slews \n] {
     continue
   }
   set load_iterm [[$block findInst $load_name] findITerm $load_pin]
-  set net [$load_iterm getNet]
-  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0
-      || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+  set found [two_pin_buffer_net [$load_iterm getNet]]
+  if {![llength $found]} {
     hold_report "slew at $name: not a two-pin net behind a buffer, left as it is"
     continue
   }
-  lassign [$inst getLocation] dx dy
-  lassign [[$load_iterm getInst] getLocation] lx ly
-  set length [expr {double(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+  set length [lindex $found 2]
   if {$length < $repeater_length} {
     hold_report [format "slew at %s: %.1f um of wire, left as it is" $name $length]
     continue
   }
-  set index [llength $repeaters]
-  set repeater [odb::dbInst_create $block [$inst getMaster] slew_repeater_$index]
-  set repeater_net [odb::dbNet_create $block slew_repeater_${index}_net]
-  [$repeater findITerm A] connect $net
-  $load_iterm disconnect
-  $load_iterm connect $repeater_net
-  [$repeater findITerm Y] connect $repeater_net
-  $repeater setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
-  $repeater setPlacementStatus PLACED
-  lappend repeaters [list $repeater $net $repeater_net]
+  set entry [add_halfway_repeater $inst $load_iterm slew_repeater_[llength $repeaters]]
+  lappend repeaters $entry
   hold_report [format "slew at %s: %.1f um from %s, repeater %s halfway" $name $length \
-    [$inst getName] [$repeater getName]]
+    [$inst getName] [[lindex $entry 0] getName]]
 }
-if {[llength $repeaters]} {
-  global_connect
-  foreach entry $repeaters {
-    lassign $entry repeater net repeater_net
-    est::estimate_parasitic_net [get_nets [$net getName]]
-    est::estimate_parasitic_net [get_nets [$repeater_net getName]]
-  }
-}
+estimate_repeater_nets $repeaters
 hold_report "slew: [sta::max_slew_violation_count] pins over their limit at SS after sizing"
 
 # Placement: new cells beside their pins, every other cell locked
