@@ -209,12 +209,13 @@ that showed it, and are fixed in the RTL and constraints of main.
        earlier window
    * - 5
      - Groups that mix short and long keys can give every lane the same
-       chunks and still fall short: with seven 4-byte keys and one 64-byte key
-       per lane a lane takes 0.77 of its rate, because dealing in record order
-       puts the lanes' long records up to ten beats apart, more than five
-       staging entries hold.
+       chunks and still fall short: with seven 4-byte keys ahead of one
+       64-byte key per lane the lanes take 0.767 of their rate at six lanes
+       and 0.639 at eight, because dealing in record order puts the lanes'
+       long records further apart than five staging entries hold.
      - medium
      - Not fixed. The specification's Data flow states which streams the rate
-       holds for, and 12 of the 30 cases of ``make bench-rate-mixed`` stay
-       under 0.985 of their bound as listed misses.
+       holds for and gives no floor for the others, and 28 of the 60 cases
+       of ``make bench-rate-mixed`` (six and eight lanes) stay under 0.985 of
+       their bound as listed misses.
      - ``make bench-rate-mixed``

@@ -11,11 +11,13 @@ once and placed ``LANES`` = 6 times. Each lane contains eight
 
 Ports, bit fields, transfer rules and the order of results are specified in
 *Montauban-KPS interfaces*, which the testbench and the reference model are
-written from. This page explains how the design meets that contract. Both
-levels are routed and signed off (release 1.1). Here the cell counts and areas
-come from synthesis, the rates from the testbench and the outlines from the
-floorplan, and every other figure is a planned target, a value derived from
-one, an estimate or a figure of the kit, as the text says.
+written from. This page explains how the design meets that contract. It
+describes the design of main, which is laid out at both levels but not yet
+signed off at the top; release 1.1 is the last design signed off at both
+levels. Here the cell counts and areas come from synthesis, the rates from the
+testbench and the outlines from the floorplan, and every other figure is a
+planned target, a value derived from one, an estimate or a figure of the kit,
+as the text says.
 
 Data flow
 ---------
@@ -35,25 +37,30 @@ serializer that sends the lane's chunks over ``ing_`` at one chunk per cycle.
 A beat is dealt only when every lane that has a chunk in it has a free staging
 entry.
 
-At one chunk per cycle a lane takes 4 bytes per ns, so six lanes take
-24 GB/s. The sustained workload of the testbench must reach 3.94 GB/s per
-lane, which is one chunk per cycle less 1.5%. Its run (``+test=workload`` of
-``make bench``) counts the chunks that the lanes take in steady state and
-measured 24.0 GB/s at six lanes, or 4.0 GB/s per lane. Both rates need key
-lengths that spread the chunks evenly over the lanes. The rate holds for
-every stream of equal key lengths, also with null chunks between records and
-with key bytes beyond the limit, and for every block size and tie depth of
-such keys (``make bench-rate``). It does not hold for every stream in which
-each group gives every lane the same number of chunks. When a group mixes
-short and long keys, dealing in record order puts the lanes' long records up
-to ten beats apart in the stream, more than five staging entries hold, and
-with seven 4-byte keys and one 64-byte key per lane the lanes take 0.77 of
-their rate (``make bench-rate-mixed``). A lane frees a staging entry only when it has sent every chunk of its own in it, so a
-lane that receives a long key while the others receive short ones fills its
-staging, and the ingress then waits for it. The ingress runs at the rate of
-the lane that receives the most chunks. For example, a group of 4-byte keys
-with one 64-byte key holds one lane for 16 cycles on that key, while the
-other lanes need one cycle per record.
+At one chunk per cycle a lane takes 4 bytes per ns, so six lanes take 24 GB/s.
+The sustained workload of the testbench must reach 3.94 GB/s per lane, which
+is one chunk per cycle less 1.5%. Its run (``+test=workload`` of ``make
+bench``) counts the chunks that the lanes take in steady state and measured
+24.0 GB/s at six lanes, or 4.0 GB/s per lane. Both rates need key lengths that
+spread the chunks evenly over the lanes. The rate holds for every stream of
+equal key lengths, also with null chunks between records and with key bytes
+beyond the limit, and for every block size and tie depth of such keys (``make
+bench-rate``). A lane frees a staging entry only when it has sent every chunk
+of its own in it, so a lane that receives a long key while the others receive
+short ones fills its staging, and the ingress then waits for it. The rate of
+the lane that receives the most chunks is therefore a bound on the ingress: a
+group of 4-byte keys with one 64-byte key holds one lane for 16 cycles on that
+key, while the other lanes need one cycle per record. When all keys have one
+length, the streams of ``make bench-rate``, the ingress runs at that bound or
+at its own beat per cycle, whichever is lower; otherwise the busiest lane's
+rate is only a bound. When a group mixes short and long keys, dealing in
+record order puts the lanes' long records further apart in the stream than
+five staging entries hold, and the ingress stays below the bound even where
+every lane receives the same chunks. How far below depends on where the long
+keys sit, and no floor is derived for such streams. With seven 4-byte keys
+ahead of one 64-byte key in every lane's block, a group of 23 chunks per lane
+takes 30 cycles at six lanes (0.767 of the bound) and 36 at eight (0.639), in
+the ``queue_rate`` cases of ``make bench-rate-mixed``.
 
 When a group closes, the framer pushes its record count into a descriptor
 FIFO of 16 entries to the collector in the east column. One entry can stand
@@ -128,13 +135,12 @@ brings beats a little faster than the lanes take them. At six lanes, records
 of 64-byte keys with five null chunks between them bring 15.75 beats for
 every 16 cycles that a lane spends on a record. Seven records in eight then
 start late in a beat and span three beats, whose first or last beat carries
-only a few of the lane's chunks. With four entries a lane was sometimes left
-with fewer chunks than the loop and a stall take, and it lost the cycle, so
-each lane took a record every 16.5 cycles, or 3.88 GB/s, in the
-``staging_rate`` run of ``make bench``. With a fifth entry that run reads one
-record per lane every 16 cycles, and every case of ``make bench-rate`` at
-six, seven and eight lanes runs at its bound. ``STAGE_DEPTH`` is therefore
-five entries per lane at every lane count.
+only a few of the lane's chunks. Four entries can then hold fewer of the
+lane's chunks than the loop and a stall take, and the lane loses the cycle.
+A fifth entry holds one more beat. ``STAGE_DEPTH`` is therefore five entries
+per lane at every lane count. The ``staging_rate`` run of ``make bench`` and
+every case of ``make bench-rate`` at six, seven and eight lanes check that
+each lane then runs at its bound.
 
 Each entry holds 297 bits: 256 bits of beat data, 4 bits per chunk for the
 2-bit byte count, end of record and truncation (32 bits), the 8-bit chunk mask
@@ -143,9 +149,9 @@ the largest single item of the top logic.
 
 Seven lanes meet the same stall with 4-byte keys, where every beat carries two
 chunks for one of the lanes, and that lane holds its entry one cycle longer
-than the four-cycle credit loop allows. With four entries the ingress reached
-only 3.66 GB/s per lane there (``make bench-lanes``, run ``rate``), and with
-five it reaches 4.0 GB/s.
+than the four-cycle credit loop allows. Four entries fall short there too,
+and with five the ingress takes 4.0 GB/s per lane (``make bench-lanes``, run
+``rate``).
 
 Sort lane
 ---------
@@ -174,11 +180,8 @@ the serializer sends only on a credit. Both cases can be reached from the
 top's pins. A full write queue stops ingest only where the ring reads the
 bank in cycle after cycle, which needs several blocks whose tied records lie
 in that bank in the ring at once. Streams whose keys all have one length
-never meet it, whatever the block size (Write queues). Of the bench's runs
-it costs ``lengths`` one lane cycle, ``backpressure`` 314 and none of the
-others (``make bench`` prints the count of each run). The ``backpressure``
-run keeps the one tied pair of lane 0's full blocks in banks 6 and 7, so
-that every block in the ring reads bank 7 on each pass. Under
+never meet it, whatever the block size (Write queues). ``make bench`` prints
+the count of such cycles for each run. Under
 egress back-pressure a full descriptor FIFO holds back only the beat that
 closes a group, and the other beats of the open group are still dealt. Since
 one descriptor entry can stand for two groups, a lane can then fill all 16
@@ -230,15 +233,15 @@ head is sure to retire.
 
 Short blocks of tied keys show why the banks are taken in turn. If slot
 ``s`` were always stored in bank ``s``, blocks of two records would put
-every write and every refinement read on banks 0 and 1, and with keys tied
-through 16 chunks a lane would take only 0.77 of its rate (``queue_rate``
-run of ``make bench``). The step of three after a full block serves full
-blocks whose tied records sit in the same slots, behind short keys, which
-would otherwise read and write the same banks block after block. With six
-4-byte keys and two 64-byte keys tied through 60 bytes per lane, the lanes
-lost rate with the tie depth without the step (0.817 of the bound against
-0.844 with ties through 8 chunks), and with it both read the same
-(``make bench-rate-mixed``). With the banks taken in turn, every block size from
+every write and every refinement read on banks 0 and 1. With keys tied
+through 16 chunks, about five such blocks are in the ring at once, and each
+of the two banks then needs 32 accesses in every 33 cycles, more than a queue
+of four entries absorbs. The step after a full block serves full blocks
+whose tied records sit in the same slots, behind short keys. A step of eight,
+the block's record count, would leave them in the same banks block after
+block. Three is prime to eight, so the tied slots pass through every bank in
+eight full blocks, and two blocks in a row share no bank for tied groups of
+up to three slots. With the banks taken in turn, every block size from
 one to eight records and every tie depth from 1 to 16 chunks runs at its
 bound (``make bench-rate``).
 
@@ -529,8 +532,8 @@ architecture*).
    64-byte keys sharing 60 bytes loses to refinement reads. Such a block then
    took 128 + 16 - 8 = 136 cycles for 512 bytes, which is 3.76 GB/s per
    lane, below the 3.94 GB/s required. Per-bank queues with the banks taken
-   in turn lose no ingest cycle for any block size, as shown under Write
-   queues.
+   in turn lose no ingest cycle for any block size of keys of one length, as
+   shown under Write queues.
 
 3. Port budgets count from the mean clock arrival at the port registers. The
    neighbouring engines are clocked with a matched insertion delay, and the

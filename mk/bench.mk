@@ -244,18 +244,20 @@ bench-rate: $(BENCH_DIR)/kps_top/Vkps_tb $(BENCH_DIR)/lanes7/Vkps_tb $(BENCH_DIR
 
 # Groups that mix 4-byte keys ahead of tied 64-byte keys give every lane the
 # same chunks, but dealing in record order puts the lanes' long records far
-# apart in the stream. These cases are listed misses: the target fails while
-# any of them is under 0.985 of its bound.
+# apart in the stream. The cases run at six and at eight lanes. They are
+# listed misses: the target fails while any of them is under 0.985 of its
+# bound.
 RATE_MIXED_RUNS := $(foreach records,4 6 8,$(foreach shorts,$(shell seq 1 $$(( $(records) - 1 ))),$(foreach ties,8 15,test=queue_rate,run_records=$(records),short_records=$(shorts),ties=$(ties))))
 
-bench-rate-mixed: $(BENCH_DIR)/kps_top/Vkps_tb
+bench-rate-mixed: $(BENCH_DIR)/kps_top/Vkps_tb $(BENCH_DIR)/lanes8/Vkps_tb
 	@mkdir -p $(RATE_DIR)
 	@echo "lanes,test,case,bound,lane_bound,ingress_bound,measured,share,result" > $(RATE_DIR)/rate.csv
 	@rm -f $(RATE_DIR)/summary.txt
-	$(call bench_rate_lanes,$<,$(RATE_MIXED_RUNS),6)
+	$(call bench_rate_lanes,$(BENCH_DIR)/kps_top/Vkps_tb,$(RATE_MIXED_RUNS),6)
+	$(call bench_rate_lanes,$(BENCH_DIR)/lanes8/Vkps_tb,$(RATE_MIXED_RUNS),8)
 	@failed=$$(grep -c ',FAIL$$' $(RATE_DIR)/rate.csv); cases=$$(( $$(wc -l < $(RATE_DIR)/rate.csv) - 1 )); \
 	echo "bench-rate-mixed: $$cases cases, $$failed failed, figures in $(RATE_DIR)/rate.csv"; \
-	test $$cases -eq $(words $(RATE_MIXED_RUNS)) && test $$failed -eq 0
+	test $$cases -eq $$(( 2 * $(words $(RATE_MIXED_RUNS)) )) && test $$failed -eq 0
 
 # Four-state reset check in Icarus Verilog. Icarus says "sorry" for constant
 # selects in always_comb, where it only widens the sensitivity, so those lines

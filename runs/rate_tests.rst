@@ -212,6 +212,75 @@ signoff/kps_top.toml --only design,bench``) passes on both RTLs. On
 ``6b858c5`` the sign-off coverage and mutants checks also pass with the
 longer workload (``--only coverage,mutants -j 4``, 36 s and 430 s).
 
+Mixed key lengths
+-----------------
+
+``make bench-rate-mixed`` runs ``queue_rate`` with 4-byte keys in the first
+slots of every lane's block and 64-byte keys tied through 8 or 15 chunks in
+the others, 30 cases at six lanes and the same 30 at eight. Run on
+2026-12-25 on the RTL and bench of ``9e463f1`` (Verilator 5.046): 28 of the
+60 cases fail, 12 at six lanes and 16 at eight, with the same figure at both
+tie depths in every case. The cases that fail at either lane count, in
+cycles a run against the bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - records per lane, of them 4-byte
+     - bound
+     - six lanes
+     - eight lanes
+   * - 4, 3
+     - 20
+     - 25 (0.800)
+     - 24 (0.833)
+   * - 6, 3
+     - 52
+     - 57 (0.912)
+     - 56 (0.929)
+   * - 6, 4
+     - 37
+     - 37 (1.000)
+     - 48 (0.771)
+   * - 6, 5
+     - 22
+     - 27 (0.815)
+     - 35 (0.629)
+   * - 8, 4
+     - 68
+     - 68 (1.000)
+     - 74 (0.919)
+   * - 8, 5
+     - 53
+     - 55 (0.964)
+     - 66 (0.803)
+   * - 8, 6
+     - 38
+     - 45 (0.844)
+     - 51 (0.745)
+   * - 8, 7
+     - 23
+     - 30 (0.767)
+     - 36 (0.639)
+
+Earlier figures that the specification quoted, each from the run named:
+
+- Four staging entries at six lanes: each lane took a record every 16.5
+  cycles in ``staging_rate`` (3.88 GB/s), on ``6b858c5`` (Sweep, above).
+- Four staging entries at seven lanes: 3.66 GB/s per lane in the ``rate``
+  run of ``make bench-lanes`` (``runs/first_synthesis.rst``).
+- The bank step after a full block (commit ``71d3cb5``): without it, eight
+  records a lane with 3, 4, 5 and 6 short keys ahead of keys tied through 15
+  chunks ran at 0.965, 0.965, 0.930 and 0.817 of the bound, against 1.000,
+  1.000, 0.964 and 0.844 with ties through 8 chunks, at six lanes. With the
+  step both tie depths read the same.
+- Cycles in which a full write queue held back a lane's ingest, as
+  ``make bench`` printed them on the RTL and bench of ``9e463f1`` on
+  2026-12-25 (all 17 runs pass): ``lengths`` 1, ``backpressure`` 314, every
+  other run 0. The ``backpressure`` run keeps
+  the one tied pair of lane 0's full blocks in banks 6 and 7, so that every
+  block in the ring reads bank 7 on each pass (``runs/lane_mutants.rst``).
+
 Commands
 --------
 
@@ -221,6 +290,7 @@ Commands
    make -k bench-lanes
    make bench-rate-bound-fails
    make bench-rate
+   make bench-rate-mixed
    signoff run signoff/kps_top.toml --only design,bench -j 4
    signoff run signoff/kps_top.toml --only coverage,mutants -j 4
 

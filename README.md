@@ -165,10 +165,14 @@ Open:
 ## Known misses and weaknesses
 
 - Groups that mix short and long keys can give every lane the same chunks
-  and still fall short of the lanes' rate, down to 0.77 with seven 4-byte
-  keys and one 64-byte key per lane, because dealing in record order puts
-  the lanes' long records further apart than five staging entries hold.
-  `make bench-rate-mixed` fails on 12 of its 30 cases, listed misses.
+  and still fall short of the lanes' rate, because dealing in record order
+  puts the lanes' long records further apart than five staging entries
+  hold. With seven 4-byte keys ahead of one 64-byte key per lane, a group
+  takes 30 cycles against 23 at six lanes (0.767) and 36 at eight (0.639).
+  The figure depends on where the long keys sit, and no floor is derived.
+  `make bench-rate-mixed` fails on 28 of its 60 cases (12 of 30 at six
+  lanes, 16 of 30 at eight), listed misses (`runs/rate_tests.rst`, Mixed
+  key lengths).
 - A full write queue can still stop a lane's ingest for a cycle where the
   ring reads one bank cycle after cycle, which needs several blocks whose
   tied records lie in that bank. Of the bench's runs, `lengths` loses one
@@ -244,7 +248,7 @@ Open:
 | `make bench-probe-fails` | the bench's chunk-select probe on a faulty copy of the spine, which must fail |
 | `make bench-rate-bound-fails` | the workload's rate bound on the earlier window, which must fail |
 | `make bench-drain-fails`, `make bench-drain-credits-fails` | the drain run with `out_ready` toggling, and with eight result credits, each of which must fail |
-| `make bench-rate-mixed` | 30 cases of short keys ahead of tied 64-byte keys; 12 are listed misses |
+| `make bench-rate-mixed` | 30 cases of short keys ahead of tied 64-byte keys, at six and at eight lanes; 28 of the 60 are listed misses |
 | `make bench-lanes` | the bench at the other lane counts |
 | `make bench-rate` | the rates at the lane ports against their bound, 393 cases at 6, 7 and 8 lanes, about three minutes |
 | `make xcheck` | four-state reset simulation in Icarus |
