@@ -364,25 +364,6 @@ foreach move $candidates {
     [expr {double($nx) / $dbu}] [expr {double($ny) / $dbu}] $wire $earliest $latest $reach]
 }
 
-# The moved buffers' nets are estimated from their new places; every other
-# net reads the SPEF again over the estimates. The estimates follow the
-# moves, since the estimator stops on edits that it did not see (EST-0104).
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
-set clock_moved [dict create]
-foreach move $clock_moves {
-  set inst [lindex $move 0]
-  dict set clock_moved [$inst getName] 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
-    }
-  }
-}
-report_insertion "clock buffers moved,"
-
 # Long two-pin nets
 # A net's wire can read far slower after this stage's whole-die route than
 # on the route that the stage starts from. On the rate mend's build a BUFx8
@@ -390,7 +371,8 @@ report_insertion "clock buffers moved,"
 # of slew at SS on the extracted route, and 334.4 ps at sign-off after this
 # stage's route (limit 320). Every two-pin signal net behind a buffer that
 # spans more than long_net_length therefore gets a copy of its driver
-# halfway along here, where repair, placement and routing follow.
+# halfway along here, where repair, placement and routing follow. The split
+# comes before the estimates below, which must see every edit (EST-0104).
 set long_net_length 180.0
 set long_nets {}
 foreach net [$block getNets] {
@@ -408,8 +390,31 @@ foreach found $long_nets {
     [[lindex $entry 1] getName] $length [$driver getName] [[$load_iterm getInst] getName] \
     [[lindex $entry 0] getName]]
 }
-estimate_repeater_nets $repeaters
+if {[llength $repeaters]} {
+  global_connect
+}
 eco_report "long nets split: [llength $repeaters]"
+
+# The moved buffers' nets and the repeaters' nets are estimated from their
+# new places; every other net reads the SPEF again over the estimates. The
+# estimates follow the edits, since the estimator stops on edits that it did
+# not see (EST-0104).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+set clock_moved [dict create]
+foreach move $clock_moves {
+  set inst [lindex $move 0]
+  dict set clock_moved [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+estimate_repeater_nets $repeaters
+report_insertion "clock buffers moved,"
 
 # 2. Slew, setup and hold
 # Repairs that reconnect pins within a cell or between cells that stay

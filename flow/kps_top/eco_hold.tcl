@@ -314,7 +314,10 @@ foreach line [split $slews \n] {
   hold_report [format "slew at %s: %.1f um from %s, repeater %s halfway" $name $length \
     [$inst getName] [[lindex $entry 0] getName]]
 }
-estimate_repeater_nets $repeaters
+if {[llength $repeaters]} {
+  global_connect
+  estimate_repeater_nets $repeaters
+}
 hold_report "slew: [sta::max_slew_violation_count] pins over their limit at SS after sizing"
 
 # Placement: new cells beside their pins, every other cell locked

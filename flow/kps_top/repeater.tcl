@@ -53,13 +53,9 @@ proc add_halfway_repeater {driver load_iterm name} {
   return [list $repeater $net $repeater_net]
 }
 
-# Power pins of the new cells, and parasitics of both nets of each repeater
-# estimated from placement.
+# Parasitics of both nets of each repeater, estimated from placement. The
+# caller connects the new cells' power pins first, with global_connect.
 proc estimate_repeater_nets {repeaters} {
-  if {![llength $repeaters]} {
-    return
-  }
-  global_connect
   foreach entry $repeaters {
     lassign $entry repeater net repeater_net
     est::estimate_parasitic_net [get_nets [$net getName]]
