@@ -480,5 +480,88 @@ tree stage and global route again (609 s for the global route). Both read
 as before: setup +12.6 ps at SS, hold +16.1 ps (SS) and +9.6 ps (FF) after
 repair with 1,213 hold buffers, and the lane pins at 268.5 to 274.5 ps at
 SS, since the global route's parasitics take no account of a wire's width.
-Its detailed route, the ECO stages with the slew repeater and the skew
-target, and the sign-off run are next.
+Its detailed route, the ECO stages and the sign-off run follow in the next
+section.
+
+Top routed with the three fixes
+-------------------------------
+
+``make top-final`` on 2026-12-26 ran the detailed route from that global
+route (spacing-only trunk rule), then the ECO stages at ``a3af2c9``: the
+timing ECO with the skew target and, new here, a halfway repeater on every
+two-pin signal net behind a buffer longer than 180 um, and the hold ECO with
+its slew repeater. The long-net split first ran after the placement
+estimates of the clock moves, and ``repair_design`` stopped on EST-0104
+(inconsistent parasitics state); it now runs before them. Stage times are
+on 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - setup at SS
+     - hold
+     - notes
+   * - detailed route
+     - 3,454 s
+     - -27.0 ps
+     - -15.7 ps (SS), -20.4 ps (FF)
+     - 0 markers after seven iterations (21,795, 3,184, 2,136, 82, 7, 7,
+       0); extracted, before the ECO; 55 pins over the slew limit, the same
+       as the build before
+   * - timing ECO
+     - 4,258 s
+     - +17.4 ps
+     - +20.1 ps (SS), +6.6 ps (FF)
+     - 11 clock buffers moved (target 548.3 ps at SS from lane 1's
+       estimate of 456.3 ps, latest top register 574.9 to 545.5 ps on
+       estimates), 3 long nets split (184.9, 274.2 and 200.6 um), 143
+       cells added (57 hold buffers), 52 resized; the whole layout routed
+       again, 18 markers in the 5th and 6th iterations and 0 after the 7th
+   * - threshold swaps
+     - 58 s
+     - +17.4 ps
+     - +6.6 ps (FF)
+     - no path within 5 ps; one slew driver to the low flavour
+   * - hold ECO
+     - 3,773 s
+     - +19.4 ps
+     - +20.4 ps (SS), +6.3 ps (FF)
+     - one clock leaf split: ``clkbuf_5_18_0_u_dealer/deal_clk``, which
+       the timing ECO had moved 43 um toward its driver, read 74.1 ps of
+       clock slew at SS at its two registers; its copy
+       ``clock_leaf_split_0`` takes the farther one. No slew miss was left
+       for the repeater. The whole layout was routed again (22,487 markers
+       in the first iteration, 0 after the 7th).
+
+The hold ECO's estimate puts the lane flops 25.7 ps (SS) and 14.6 ps (FF)
+before the top flops' mean (483.7 ps at SS). With the inputs held early one
+path keeps -2.0 ps at FF against the over-constrained budget in both ECO
+stages, which repair did not raise; the SDC alone reads +6.3 ps.
+
+Project checks on the layout with the three fixes
+-------------------------------------------------
+
+``make -k signoff-checks`` on that layout, run beside the sign-off run
+(``build/flat_checks``), 2026-12-26, every check PASS:
+
+.. code-block:: text
+
+   xcheck: outputs known for 1113 cycles, XCHECK PASS
+   check-targets, check-targets-top: PASS
+   scan shift: lane 24 chains of at most 255 flops, top 184 chains of at most 360, PASS
+   flat timing SS func: setup +19.4 ps, hold +15.7 ps; SS shift: hold +16.9 ps
+   flat timing FF func and shift: hold +2.0 ps
+     (g_lane[1].u_lane/res_data[20]_reg to g_lane[1].u_spine/result_data[20]_reg)
+   flat insertion: 568.3 ps at SS (u_framer/frame_data[48]_reg), 436.6 ps TT, 363.7 ps FF, limit 595
+   flat skew: 99.2 ps at SS, 89.1 ps at TT, 88.9 ps at FF, limit 100
+   hold buffers: 6.74% of the flat cell area, limit 10%
+   SLVT share: 0% at both levels, limit 25%
+
+The flat skew passes with 0.8 ps to spare at SS. Its earliest sink is a lane
+1 flop at 469.1 ps, and the top's own flops now span 472.6 to 568.3 ps
+(95.7 ps), against 472.2 to 575.7 ps before the skew target. The latest top
+register moved from 575.7 ps to 568.3 ps, 22.8 ps later than the timing
+ECO's estimate of 545.5 ps: the estimates of the moved buffers' nets read
+low against extraction, as the ECO's margin of 8 ps assumed, but by more.
