@@ -11,13 +11,11 @@ once and placed ``LANES`` = 6 times. Each lane contains eight
 
 Ports, bit fields, transfer rules and the order of results are specified in
 *Montauban-KPS interfaces*, which the testbench and the reference model are
-written from. This page explains how the design meets that contract. It
-describes the design of main, which is laid out at both levels but not yet
-signed off at the top; release 1.1 is the last design signed off at both
-levels. Here the cell counts and areas come from synthesis, the rates from the
-testbench and the outlines from the floorplan, and every other figure is a
-planned target, a value derived from one, an estimate or a figure of the kit,
-as the text says.
+written from. This page explains how the design meets that contract. Both
+levels of this design are routed and signed off (release 1.2). Here the cell
+counts and areas come from synthesis, the rates from the testbench and the
+outlines from the floorplan, and every other figure is a planned target, a
+value derived from one, an estimate or a figure of the kit, as the text says.
 
 Data flow
 ---------

@@ -11,9 +11,14 @@ chunk of every tied key.
 
 ![kps_top as routed: six lanes in two rows with their eight SRAMs each, the spine slices between the rows, the west and east columns of top logic, and the clock tree](runs/kps_top_final.png)
 
-Status: release 1.1 (below) is signed off, on the build that
-`runs/signoff_rebuild.rst` records. Main has moved on from it, and its top
-is laid out but not yet signed off.
+Status: main's design is signed off at both levels. `signoff run
+signoff/kps_top.toml -j 7 --record` read `SIGNOFF PASS kps_top: 29 passed`
+on the top built at `a3af2c9`, and `signoff run signoff/kps_lane.toml -j 4
+--record` read `SIGNOFF PASS kps_lane: 28 passed` on the lane at `07a02ff`;
+`make -k signoff-checks` passes every project check on that build
+(`runs/rate_mend_layout.rst`, Top routed with the three fixes). This build
+is release 1.2 (below). Release 1.1 was the last design before the
+ingest-rate mend.
 
 Main mends two ingest-rate faults and one constraint found on release 1.1
 (`doc/design_review.rst`, Found after release 1.1):
@@ -38,29 +43,25 @@ and reads `SIGNOFF PASS kps_lane` (28 passed) at `07a02ff`, with setup
 +28.9 ps at SS, hold +3.4 ps at FF and 52.05 mW in the workload
 (`runs/rate_mend_layout.rst`, recorded in `runs/signoff.csv`).
 
-The top is routed on this lane, through its timing ECO, threshold swaps and
-hold ECO, at `2a3158d` (`runs/rate_mend_layout.rst`, Top routed on the final
-lane), with setup +23.7 ps at SS and hold +6.6 ps at FF in the top's view.
-Its sign-off run passed 27 checks and failed two, each at one place. DRC
-found two M6.W.3 markers at the die's centre, where the lane trunk's rule
-gave M6 twice the minimum width, which the kit does not allow. Electrical
-found one pin over the slew limit, a scan-out repeater's input at 334.4 ps
-at SS against 320 ps, where a 200 um wire sets the slew. The project's checks
-on it pass except the flat skew, 108.2 ps at SS against 100 ps (96.7 ps at
-TT), because the top's own flops spread 103.5 ps. The trunk's rule now
-doubles only the spacing, the hold ECO puts a repeater halfway along such a
-wire, and the timing ECO moves late leaf buffers toward their drivers for
-the skew too. None of the three is routed yet, so the top is not signed
-off, there is no release from this RTL yet, and `signoff/pending` lists the
-misses.
-
-The clean build for release 1.2 of the earlier RTL (`runs/release_1_2_build.rst`)
-read SIGNOFF PASS at both levels at `377be80`, with the flat skew at
-104.3 ps against 100 ps, from a late routed branch of the lane trunk. On the
-new build the lane columns' flops lie within 10 ps of each other at SS, and
-the skew comes from the top's own tree.
+The top is routed on this lane from the tree stage through its timing ECO,
+threshold swaps and hold ECO, with setup +19.4 ps at SS and hold +6.3 ps at
+FF in sign-off. Three fixes of the flow closed the misses of the build
+before: the lane trunk's rule keeps the minimum width and doubles only the
+spacing (two M6.W.3 markers before), the timing ECO puts a repeater halfway
+along every two-pin net over 180 um behind a buffer (a scan-out repeater's
+input read 334.4 ps of slew before), and the timing ECO moves late clock
+leaves toward their drivers to a target taken from the earliest sink (flat
+skew 108.2 ps before, 99.2 ps now at SS).
 
 ## Releases
+
+Release 1.2 is the build of main's design above: the lane at `07a02ff`, the
+top at `a3af2c9`, signed off at both levels. Its sign-off figures are in
+`runs/signoff.csv`. Its hand-off views and release commit are given below
+once `make handoff` has run on it. An earlier clean build meant for release
+1.2, of the RTL before the mend (`runs/release_1_2_build.rst`), read
+SIGNOFF PASS at both levels but missed the flat skew (104.3 ps) and was not
+released.
 
 Release 1.1 is commit `e279e90`, and it is signed off. Its build is the
 one that `make signoff` at `81661d3` read (`runs/signoff_rebuild.rst`).
@@ -80,28 +81,30 @@ signed off, with two misses. Its records are `runs/signoff_release.rst`,
 
 ## Targets and results
 
-From the build signed off at `81661d3` (`runs/signoff_rebuild.rst`), except the sustained ingress, which is the bench of main counted at the lane ports (`runs/rate_tests.rst`). The lane's figures are the same as in release 1.0. Main's lane, laid out again, is in `runs/rate_mend_layout.rst`.
-
+From the build of release 1.2: the lane's sign-off run at `07a02ff`, the
+top's sign-off run on the top built at `a3af2c9`, and `make -k
+signoff-checks` on that build (`runs/rate_mend_layout.rst`). The sustained
+ingress is the bench of main counted at the lane ports (`runs/rate_tests.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane | 1.0 GHz at SS, 5% OCV, both modes | setup +7.0 ps, hold +3.9 ps, SIGNOFF PASS | `make lane-signoff` |
-| clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup +4.0 ps at SS, hold +12.5 ps at SS, +9.6 ps at TT, +6.0 ps at FF, SIGNOFF PASS | `make top-signoff` |
-| slew, top | kit limit 320 ps | 0 pins over at SS, TT and FF | `make top-signoff` |
-| clock pin slew, top | 60 ps at TT | 50.9 ps at worst (`g_lane[5].u_spine/stage_free_reg`), 0 of 12,352 pins over | `make top-signoff` |
-| flat timing | both levels, extracted, SS setup, SS and FF hold | func: setup +4.0 ps (SS), hold +11.9 ps (SS), +3.9 ps (FF); shift: hold +16.6 ps (SS), +7.2 ps (FF); paths across the levels +44.5 ps or more | `make flat-timing` |
-| insertion delay | 595 ps flat | 589.3 ps at SS, 449.8 ps at TT, 372.7 ps at FF | `make flat-clock` |
-| skew | 100 ps flat, SRAM pins included | 68.4 ps at SS, 68.7 ps at TT, 71.6 ps at FF | `make flat-clock` |
-| hold buffers | 10% of cell area, flat | 8.82% | `make hold-buffer-share` |
+| clock, lane | 1.0 GHz at SS, 5% OCV, both modes | setup +28.9 ps at SS, hold +3.4 ps at FF, SIGNOFF PASS | `make lane-signoff` |
+| clock, top | 1.0 GHz at SS, 5% OCV, both modes | setup +19.4 ps at SS, hold +20.4 ps at SS, +12.4 ps at TT, +6.3 ps at FF, SIGNOFF PASS | `make top-signoff` |
+| slew, top | kit limit 320 ps | 0 pins over at SS, TT and FF; worst `output8120/A` 312.6 ps at SS | `make top-signoff` |
+| clock pin slew, top | 60 ps at TT | 33.6 ps at worst | `make top-signoff` |
+| flat timing | both levels, extracted, SS setup, SS and FF hold | func: setup +19.4 ps (SS), hold +15.7 ps (SS), +2.0 ps (FF); shift: hold +16.9 ps (SS), +2.0 ps (FF) | `make flat-timing` |
+| insertion delay | 595 ps flat | 568.3 ps at SS, 436.6 ps at TT, 363.7 ps at FF | `make flat-clock` |
+| skew | 100 ps flat, SRAM pins included | 99.2 ps at SS, 89.1 ps at TT, 88.9 ps at FF | `make flat-clock` |
+| hold buffers | 10% of cell area, flat | 6.74% | `make hold-buffer-share` |
 | SLVT share | 25% of cells per level | 0% at both levels | `make slvt-share` |
-| IR drop | 3% (0.8% lane, 2.2% top) | top 1.09% (VDD), 1.05% (VSS); the lane passes its limit | `make lane-signoff`, `make top-signoff` |
-| power | | lane 51.6 mW, top with six lanes 326.8 mW at TT in the workload (estimates: typical-only SRAM view) | `make lane-signoff`, `make top-signoff` |
+| IR drop | 3% (0.8% lane, 2.2% top) | lane 0.48%, top 1.10% | `make lane-signoff`, `make top-signoff` |
+| power | | lane 52.05 mW, top with six lanes 331.64 mW at TT in the workload (estimates: typical-only SRAM view) | `make lane-signoff`, `make top-signoff` |
 | sustained ingress | 3.94 GB/s per lane | 4.000 GB/s per lane (24.000 GB/s at 6 lanes, in steady state at the lane ports); 28.000 and 32.000 GB/s at 7 and 8 lanes; every rate case at its bound | bench `+test=workload`, `make bench-lanes`, `make bench-rate` |
-| cells | about 205,000, 6 to 8 lanes | 204,286 at `LANES` = 6 after synthesis | `make synth` |
-| lane outline | near square, 54% starting utilization | 110.592 x 111.78 um, 53.8% | `make check-targets` |
+| cells | about 205,000, 6 to 8 lanes | 210,124 at `LANES` = 6 after synthesis (top 33,076, lane 29,508) | `make synth` |
+| lane outline | near square, 54% starting utilization | 110.592 x 111.78 um, 54.8% | `make check-targets` |
 | top outline | follows from the lane | 403.488 x 259.2 um | `make check-targets-top` |
 | channels between lanes | at most 12 um | 10.368 um | `make check-targets-top` |
-| scan chains | at most 400 flops, shifted through | lane 24 chains of at most 252, top 32 of 386; all 176 shift clean | `make scan-shift` |
+| scan chains | at most 400 flops, shifted through | lane 24 chains of at most 255, top 40 of 360; all 184 shift clean | `make scan-shift` |
 | mutants, coverage | 85% / 70%, 90% lines and branches | pass at both levels | `make ci` |
 
 ## RTL freeze
@@ -139,26 +142,16 @@ Closed on main since:
 - the workload's rate counted in steady state, with a run that fails above
   `LANES` x 4 GB/s;
 - the lane's input budgets derived from the clock budget's spreads, and the
-  lane laid out again to SIGNOFF PASS against them.
+  lane laid out again to SIGNOFF PASS against them;
+- the top laid out again on that lane to SIGNOFF PASS, and every project
+  check on that build, flat skew included (release 1.2).
 
-`signoff/pending` holds four rows: the top's DRC and slew misses, the
-top's layout as a whole, and the flat skew.
+`signoff/pending` is empty.
 
 Open:
-- The top from main's RTL is routed and its ECO stages ran, but its
-  sign-off run failed DRC (M6.W.3 on the lane trunk's double-width M6) and
-  slew (one scan-out repeater input, 334.4 ps at SS). The fixes for both
-  are in the flow and not yet routed. The top's passing sign-off, `make
-  handoff` and release 1.2 are still to come. One `make signoff` from an
-  empty build folder has not yet been run end to end on one commit.
-- The flat skew is 108.2 ps at SS against 100 ps on that build (96.7 ps at
-  TT, 94.8 ps at FF). The lane columns' flops lay within 10 ps of each
-  other, and the excess is the top's own tree: its flops spread 103.5 ps,
-  the latest behind leaf buffers with long input wires in the dealer and
-  framer. The timing ECO now moves such buffers toward their drivers for
-  the skew too. On that build's routed database, before the ECO, a probe of
-  this step moved 11 of them and brought the latest top register from
-  574.9 to 545.5 ps on estimates. It is not yet routed.
+- One `make signoff` from an empty build folder has not yet been run end
+  to end on one commit for release 1.2: its lane and top stages ran at
+  `07a02ff` and `a3af2c9`, and the stages' stamps hash their inputs.
 - The eight-lane derivative `kps_top8` is not part of main. Its placement
   study is recorded in `runs/kps_top8_placement.rst`.
 
@@ -228,13 +221,15 @@ Open:
 - The mirroring pass left out of both place stages gained 1.2% of the
   lane's wire. The lane's route repeated byte for byte at 4 threads; the
   top's stages after placement were not compared run to run.
-- Margins are thin in places:
-  - flat insertion is 589.3 ps against 595 ps, and the latest lane flops
-    read 586.3 ps;
-  - the top's setup at SS is +4.0 ps;
-  - `in_tvalid` into `u_ingress/port_tvalid_reg/D` holds +6.6 ps flat at
-    FF. Its 33 ps of setup at SS leaves no room for a delay cell, so the
-    hold ECO could not repair it against its 16 ps offset.
+- Margins are thin in places (release 1.2):
+  - the flat skew is 99.2 ps at SS against 100 ps; the timing ECO's
+    estimate of the latest top register read 22.8 ps low against
+    extraction (545.5 against 568.3 ps);
+  - flat hold at FF is +2.0 ps, from `g_lane[1].u_lane/res_data[20]_reg`
+    to `g_lane[1].u_spine/result_data[20]_reg`;
+  - the worst slew at SS is 312.6 ps at `output8120/A` against 320 ps;
+  - with the inputs held early by the ECO's offsets, one path keeps
+    -2.0 ps at FF, which repair did not raise; the SDC alone reads +6.3 ps.
 - `rst_n` must arrive within 300 ps of the clock (`runs/kps_top_reset_path.rst`).
 - The SRAM model has only a typical timing view, so SRAM paths carry a 10%
   derate and power and IR figures are estimates.
