@@ -9,14 +9,15 @@ contains six placed copies of the hardened lane ``kps_lane`` (``LANES`` = 6)
 and their 48 SRAMs. Its ports and their behaviour are given in
 *Montauban-KPS interfaces*, and its clocking in *Montauban-KPS clock budget*.
 
-Release 1.1 of the block (commit ``e279e90``) is signed off. One
-``make signoff`` at ``81661d3`` read SIGNOFF PASS for both levels and passed
-every project check on its build (run record *Rebuild with split leaves,
-input hold offsets and the hold ECO stage*), and ``make handoff`` at
-``e279e90`` wrote its views (run record *Hand-off views of both levels,
-first run*, Release 1.1). The clock and port figures below come from that
+Release 1.2 of the block is signed off. Its lane, built at ``07a02ff``, read
+``SIGNOFF PASS kps_lane`` (28 passed), and its top, built at ``a3af2c9``,
+read ``SIGNOFF PASS kps_top`` (29 passed); ``make -k signoff-checks`` passed
+every project check on that build, and ``make handoff`` wrote its views and
+passed its read-back checks (run record *Layout of the ingest-rate mend*,
+sections Top routed with the three fixes and Project checks on the layout
+with the three fixes). The clock and port figures below come from that
 build. The pin spans, the power split and the wire capacitance under Views
-were measured on earlier builds.
+were measured on earlier builds unless the text names release 1.2.
 
 Outline and pins
 ----------------
@@ -106,10 +107,10 @@ Clock
 
 ``clk`` runs at 1.0 GHz in the ``func`` mode and at 100 MHz in scan shift,
 and it enters at the middle of the west edge. The flat insertion delay to
-the latest flop or SRAM clock pin is 589.3 ps at SS, against the 595 ps
-limit, and the flat skew over all sinks is 68.4 ps at SS, 68.7 ps at TT and
-71.6 ps at FF, against 100 ps (``make flat-clock``). The worst clock slew at
-a top register is 50.9 ps at TT, against 60 ps (``make top-signoff``).
+the latest flop or SRAM clock pin is 568.3 ps at SS, against the 595 ps
+limit, and the flat skew over all sinks is 99.2 ps at SS, 89.1 ps at TT and
+88.9 ps at FF, against 100 ps (``make flat-clock``). The worst clock slew at
+a top register is 33.6 ps at TT, against 60 ps (``make top-signoff``).
 
 The port budgets do not count from the ``clk`` pin. They count from the mean
 clock arrival at the top's own registers, which is the reference of the SDC
@@ -122,31 +123,34 @@ comes off the port budgets.
    :header-rows: 1
 
    * - corner
-     - mean arrival at the top's registers
-     - furthest port register from the mean
+     - mean arrival at the top's registers, sign-off
+     - furthest port register from that mean
+     - mean arrival in the hand-off SDC's session, ``func`` / ``shift``
    * - SS
-     - 511.2 ps
-     - 20.9 ps
+     - 481.4 ps
+     - 28.3 ps
+     - 481.4 ps / 482.5 ps
    * - TT
-     - not recorded
-     - 21.5 ps
+     - 363.3 ps
+     - 32.7 ps
+     - not computed
    * - FF
-     - 312.6 ps
-     - 28.5 ps
+     - 297.6 ps
+     - 38.7 ps
+     - 285.7 ps / 283.9 ps
 
-The means are the top registers' midway mean in the flat lane-latency
-session on this build (``make flat-lane-latency-SS`` and ``-FF``). The
-spreads are those of the port-register clock check in the top's sign-off
-run.
+The sign-off figures come from its port-register clock check, which loads
+one corner at a time. The hand-off SDC of each mode is written from the
+final database with the slow and fast corners loaded together, and its
+writer prints the mean it picked the reference from; at FF that session
+reads 11.9 ps (``func``) and 13.7 ps (``shift``) earlier than sign-off.
 
 ``at_mean_arrival`` picks the register clock pin nearest the mean and gives
-it to each port delay as ``-reference_pin``. The hand-off SDC of each mode
-is written from the final database with the slow and fast corners loaded
-together, so it names one pin for both and needs no file from outside the
-repository. The pin and the mean arrivals of release 1.1's hand-off SDC
-were not recorded, so integration must read the pin from
-``kps_top_func.sdc`` and ``kps_top_shift.sdc`` in the hand-off. The pin can
-change with a rebuild.
+it to each port delay as ``-reference_pin``. In release 1.2's hand-off SDC
+the reference pin is ``g_lane[0].u_spine/g_entry[1].data[85]_reg/CLK`` in
+``kps_top_func.sdc`` and ``g_lane[3].u_spine/ing_data[4]_reg/CLK`` in
+``kps_top_shift.sdc``, one pin for both corners in each file. The SDC needs
+no file from outside the repository. The pin can change with a rebuild.
 
 Port timing
 -----------
@@ -198,10 +202,10 @@ static signal.
 
 In the top's own views every port path meets setup and hold at SS, TT and
 FF. Flat timing (``make flat-timing``), with both levels' registers setting
-the reference, meets hold on every input as well. A flat session that timed
-only the paths from the inputs read the worst input hold as +27.7 ps at SS
-(``scan_in[171]``) and +6.6 ps at FF (``in_tvalid`` into
-``u_ingress/port_tvalid_reg/D``).
+the reference, meets setup by +19.4 ps at SS and hold by +15.7 ps at SS and
++2.0 ps at FF over all paths, ports included; its worst hold path runs from
+a lane's ``res_data`` register to the spine. The input paths alone were not
+timed apart on release 1.2.
 
 Reset
 -----
@@ -362,7 +366,7 @@ The timing views are written from the routed and extracted layout in the
 ``func`` mode, with the clock tree propagated and without driving cells, so
 their arcs include the insertion delay. The kit has one set of extraction
 rules, so the three SPEF files of a level hold one extraction under three
-names (93.55 pF of wire at SS, TT and FF in the top's sign-off run). The kit
+names (104.9 pF of wire at SS, TT and FF in release 1.2's top sign-off run). The kit
 gives ``fakeram7_256x32`` as an abstract only, and the SRAMs are empty cells
 in both GDS files. The manifest (``build/handoff/manifest.csv``) records for
 each file its size, checksum, commit and the run that made it. Flat timing
@@ -372,4 +376,4 @@ that cross a level.
 Open items
 ----------
 
-None. The sign-off pending list of release 1.1 is empty.
+None. The sign-off pending list of release 1.2 is empty.

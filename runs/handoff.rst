@@ -260,3 +260,40 @@ midway mean from the flat lane-latency session, 511.2 ps at SS and
 registers' furthest clock arrival from the mean in the top's sign-off run,
 20.9 ps at SS, 21.5 ps at TT and 28.5 ps at FF (run record *Rebuild with
 split leaves, input hold offsets and the hold ECO stage*, last section).
+
+Release 1.2
+-----------
+
+``make handoff`` ran in the repository's checkout at commit ``20492c3``, with
+no local change, on 2026-12-26 at 04:07 UTC, on the build signed off there
+(lane at ``07a02ff``, top at ``a3af2c9``, run record *Layout of the
+ingest-rate mend*). Every back-end target it depends on was up to date, so
+no stage ran. It copied the views, wrote the SDC of each mode and the
+manifest, and every read-back check passed (``handoff-check: PASS``).
+``make handoff-check-fails`` then passed: each of its 8 bad inputs failed
+its check. The manifest of that run is ``runs/handoff_manifest.csv``.
+
+The SDC session of each mode loads the slow and fast corners together and
+prints the mean clock arrival at the top's registers that ``at_mean_arrival``
+picks its reference from (``build/handoff_work/kps_top_func_sdc.log`` and
+``kps_top_shift_sdc.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - reference pin in the hand-off SDC
+     - mean arrival, slow
+     - mean arrival, fast
+   * - ``func``
+     - ``g_lane[0].u_spine/g_entry[1].data[85]_reg/CLK``
+     - 481.4 ps
+     - 285.7 ps
+   * - ``shift``
+     - ``g_lane[3].u_spine/ing_data[4]_reg/CLK``
+     - 482.5 ps
+     - 283.9 ps
+
+The top's sign-off run, one corner at a time, reads the port registers'
+mean at 481.4 ps (SS), 363.3 ps (TT) and 297.6 ps (FF), with the furthest
+port register 28.3, 32.7 and 38.7 ps from it (its ``port_skew`` items).

@@ -55,21 +55,26 @@ skew 108.2 ps before, 99.2 ps now at SS).
 
 ## Releases
 
-Release 1.2 is the build of main's design above: the lane at `07a02ff`, the
-top at `a3af2c9`, signed off at both levels. Its sign-off figures are in
-`runs/signoff.csv`. Its hand-off views and release commit are given below
-once `make handoff` has run on it. An earlier clean build meant for release
+Release 1.2 is commit `20492c3`, and it is signed off. Its build is the
+lane of `07a02ff` and the top of `a3af2c9` (`runs/rate_mend_layout.rst`);
+the commits between change only records and documents, so `make` rebuilds
+none of its stages. Its sign-off figures are in `runs/signoff.csv`.
+`make handoff` at `20492c3` wrote its hand-off views, with the manifest
+`runs/handoff_manifest.csv`, and every read-back check passes (`make
+handoff-check`, `make handoff-check-fails`; `runs/handoff.rst`, Release
+1.2). Its worst-path and congestion excerpts are in
+`runs/signoff_paths.txt`. The integration notes' status, clock and port
+timing are written from this release. An earlier clean build meant for release
 1.2, of the RTL before the mend (`runs/release_1_2_build.rst`), read
 SIGNOFF PASS at both levels but missed the flat skew (104.3 ps) and was not
 released.
 
-Release 1.1 is commit `e279e90`, and it is signed off. Its build is the
+Release 1.1 was commit `e279e90`, signed off. Its build is the
 one that `make signoff` at `81661d3` read (`runs/signoff_rebuild.rst`).
 `e279e90` changes only records, so `make` rebuilds none of its stages.
-`make handoff` at `e279e90` wrote its hand-off views. Their manifest is
-`runs/handoff_manifest.csv`, and every read-back check passes (`make
-handoff-check`, `make handoff-check-fails`). Its worst-path and congestion
-excerpts are in `runs/signoff_paths.txt`. Its figures stay within 2% of
+`make handoff` at `e279e90` wrote its hand-off views. Their manifest and
+its worst-path excerpts are `runs/handoff_manifest.csv` and
+`runs/signoff_paths.txt` at that commit. Its figures stay within 2% of
 the recorded ones (`runs/signoff.csv`, the sign-off's record check), so the
 record was not written again.
 
