@@ -9,15 +9,15 @@ contains six placed copies of the hardened lane ``kps_lane`` (``LANES`` = 6)
 and their 48 SRAMs. Its ports and their behaviour are given in
 *Montauban-KPS interfaces*, and its clocking in *Montauban-KPS clock budget*.
 
-Release 1.2 of the block is signed off. Its lane, built at ``07a02ff``, read
-``SIGNOFF PASS kps_lane`` (28 passed), and its top, built at ``a3af2c9``,
-read ``SIGNOFF PASS kps_top`` (29 passed); ``make -k signoff-checks`` passed
-every project check on that build, and ``make handoff`` wrote its views and
-passed its read-back checks (run record *Layout of the ingest-rate mend*,
-sections Top routed with the three fixes and Project checks on the layout
-with the three fixes). The clock and port figures below come from that
-build. The pin spans, the power split and the wire capacitance under Views
-were measured on earlier builds unless the text names release 1.2.
+For release 1.2 the sign-off command read ``SIGNOFF PASS kps_lane``
+(28 passed) on the lane built at ``07a02ff`` and ``SIGNOFF PASS kps_top``
+(29 passed) on the top built at ``a3af2c9``; ``make -k signoff-checks``
+passed every project check on that build, and ``make handoff`` wrote its
+views and passed its read-back checks (run record *Layout of the ingest-rate
+mend*, sections Top routed with the three fixes and Project checks on the
+layout with the three fixes). The one ``make signoff`` from a clean checkout
+that the requirements call sign-off has not been run on release 1.2. Every
+figure below comes from that build.
 
 Outline and pins
 ----------------
@@ -52,47 +52,47 @@ integration must read from it.
    * - ``in_tdata[255:0]``
      - west
      - M4
-     - 20.556 to 194.988
+     - 70.956 to 189.804
    * - ``in_tkeep[31:0]``
      - west
      - M4
-     - 152.748 to 196.428
+     - 68.940 to 125.196
    * - ``in_tuser[8:0]``
      - west
      - M4
-     - 182.412 to 189.996
+     - 108.972 to 121.932
    * - ``in_tlast``, ``in_tvalid``, ``in_tready``
      - west
      - M4
-     - 148.140, 143.436, 146.412
+     - 153.708, 153.996, 152.652
    * - ``scan_en``
      - west
      - M4
-     - 210.540
+     - 200.748
    * - ``scan_in[143:0]`` (lane chains)
      - west
      - M4
-     - 108.108 to 151.500
-   * - ``scan_in[175:144]`` (top chains)
+     - 108.108 to 151.308
+   * - ``scan_in[183:144]`` (top chains)
      - west
      - M4
-     - 255.372 to 258.348
+     - 254.604 to 258.348
    * - ``out_data[63:0]``
      - east
      - M4
-     - 10.572 to 154.284
+     - 1.836 to 154.284
    * - ``out_valid``, ``out_ready``
      - east
      - M4
-     - 148.236, 149.772
+     - 141.132, 141.036
    * - ``scan_out[143:0]`` (lane chains)
      - east
      - M4
-     - 108.780 to 150.540
-   * - ``scan_out[175:144]`` (top chains)
+     - 108.204 to 150.732
+   * - ``scan_out[183:144]`` (top chains)
      - east
      - M4
-     - 250.380 to 253.356
+     - 2.892 to 6.636
    * - ``VDD``, ``VSS``
      - top face
      - M9
@@ -245,21 +245,21 @@ cell delays, which leaves glitch power out.
    * - part
      - power (TT, workload)
      - current at 0.70 V
-   * - six lanes (51.6 mW each, 46.7 mW of it in the eight SRAMs)
-     - 309.7 mW
-     - 442 mA
-   * - top logic (6.0 mW of it in the clock)
-     - 17.0 mW
-     - 24 mA
+   * - six lanes (52.0 mW each, 46.7 mW of it in the eight SRAMs)
+     - 312.3 mW
+     - 446 mA
+   * - top logic (6.8 mW of it in the clock)
+     - 19.4 mW
+     - 28 mA
    * - block
-     - 326.7 mW
-     - 467 mA
+     - 331.6 mW
+     - 474 mA
    * - four blocks
-     - 1.31 W
-     - 1.87 A
+     - 1.33 W
+     - 1.90 A
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
-their drops add. The top's analysis loads each lane with the 51.6 mW of the
+their drops add. The top's analysis loads each lane with the 52.0 mW of the
 lane's sign-off run, which is about 5.8 mW per SRAM, above the 3 mW per
 macro of the planning figure. Both analyses take the supply at the level's
 pins as ideal, so the drop in the chip grid up to the M9 straps is not part of
@@ -274,22 +274,22 @@ these figures.
      - run
    * - lane
      - 0.8% (5.6 mV)
-     - 0.50% (3.52 mV)
+     - VDD 0.48% (3.37 mV), VSS 0.39% (2.73 mV)
      - ``make lane-signoff`` (*Lane sign-off*)
    * - top
      - 2.2% (15.4 mV)
-     - VDD 1.09% (7.64 mV, over lane 5), VSS 1.05% (7.38 mV)
+     - VDD 1.10% (7.71 mV, over lane 5), VSS 1.06% (7.44 mV)
      - ``make top-signoff``
    * - block
      - 3%
-     - 1.59% at most
+     - 1.58% at most
      - sum of the two
 
 Scan
 ----
 
 ``scan_en`` high selects scan shift at 100 MHz and opens every clock gate.
-There are 176 chains at ``LANES`` = 6, and each lane's chains stay chains of
+There are 184 chains at ``LANES`` = 6, and each lane's chains stay chains of
 their own through the top.
 
 .. list-table::
@@ -300,16 +300,16 @@ their own through the top.
      - flops per chain
    * - lane ``L``, 24 chains
      - ``scan_in[24L+23:24L]``, ``scan_out[24L+23:24L]``
-     - 251 or 252
-   * - top logic, 32 chains
-     - ``scan_in[175:144]``, ``scan_out[175:144]``
-     - 386
+     - 254 or 255
+   * - top logic, 40 chains
+     - ``scan_in[183:144]``, ``scan_out[183:144]``
+     - 359 or 360
 
 Every chain is within the 400-flop limit. The kit's scan flop has only a
 ``QN`` output, so the data inverts at every flop, and the pattern generator
 must take each chain's inversion from the stitched netlist. The scan shift
-simulation (``make scan-shift``) shifted all 176 chains through the final
-netlists, 1,931 shift cycles at the top. It runs without delays and checks
+simulation (``make scan-shift``) shifted all 184 chains through the final
+netlists, 1,801 shift cycles at the top. It runs without delays and checks
 length and polarity, so an order change inside a chain would pass it. Its
 trace of the chains found three lane flops of the sort network with their D
 input tied low. In the RTL ``scan_out`` is tied low, and only the netlist
@@ -376,4 +376,5 @@ that cross a level.
 Open items
 ----------
 
-None. The sign-off pending list of release 1.2 is empty.
+The sign-off pending list of release 1.2 is empty. One ``make signoff`` from
+a clean checkout has not been run on it.

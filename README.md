@@ -11,7 +11,9 @@ chunk of every tied key.
 
 ![kps_top as routed: six lanes in two rows with their eight SRAMs each, the spine slices between the rows, the west and east columns of top logic, and the clock tree](runs/kps_top_final.png)
 
-Status: main's design is signed off at both levels. `signoff run
+Status: the sign-off command passes at both levels on main's build, but
+the one `make signoff` from a clean checkout that the requirements call
+sign-off has not been run on it. `signoff run
 signoff/kps_top.toml -j 7 --record` read `SIGNOFF PASS kps_top: 29 passed`
 on the top built at `a3af2c9`, and `signoff run signoff/kps_lane.toml -j 4
 --record` read `SIGNOFF PASS kps_lane: 28 passed` on the lane at `07a02ff`;
@@ -45,17 +47,16 @@ and reads `SIGNOFF PASS kps_lane` (28 passed) at `07a02ff`, with setup
 
 The top is routed on this lane from the tree stage through its timing ECO,
 threshold swaps and hold ECO, with setup +19.4 ps at SS and hold +6.3 ps at
-FF in sign-off. Three fixes of the flow closed the misses of the build
-before: the lane trunk's rule keeps the minimum width and doubles only the
-spacing (two M6.W.3 markers before), the timing ECO puts a repeater halfway
-along every two-pin net over 180 um behind a buffer (a scan-out repeater's
-input read 334.4 ps of slew before), and the timing ECO moves late clock
-leaves toward their drivers to a target taken from the earliest sink (flat
-skew 108.2 ps before, 99.2 ps now at SS).
+FF in sign-off. The lane trunk's rule keeps the minimum width and doubles
+only the spacing. The timing ECO puts a repeater halfway along every two-pin
+net over 180 um behind a buffer, and moves late clock leaves toward their
+drivers to a target taken from the earliest sink.
 
 ## Releases
 
-Release 1.2 is commit `20492c3`, and it is signed off. Its build is the
+Release 1.2 is commit `20492c3`. The sign-off command read SIGNOFF PASS
+at both levels on its build, and every project check passed; the one `make
+signoff` from a clean checkout has not been run on it. Its build is the
 lane of `07a02ff` and the top of `a3af2c9` (`runs/rate_mend_layout.rst`);
 the commits between change only records and documents, so `make` rebuilds
 none of its stages. Its sign-off figures are in `runs/signoff.csv`.
@@ -64,10 +65,7 @@ none of its stages. Its sign-off figures are in `runs/signoff.csv`.
 handoff-check`, `make handoff-check-fails`; `runs/handoff.rst`, Release
 1.2). Its worst-path and congestion excerpts are in
 `runs/signoff_paths.txt`. The integration notes' status, clock and port
-timing are written from this release. An earlier clean build meant for release
-1.2, of the RTL before the mend (`runs/release_1_2_build.rst`), read
-SIGNOFF PASS at both levels but missed the flat skew (104.3 ps) and was not
-released.
+timing are written from this release.
 
 Release 1.1 was commit `e279e90`, signed off. Its build is the
 one that `make signoff` at `81661d3` read (`runs/signoff_rebuild.rst`).
