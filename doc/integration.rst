@@ -15,9 +15,12 @@ For release 1.2 the sign-off command read ``SIGNOFF PASS kps_lane``
 passed every project check on that build, and ``make handoff`` wrote its
 views and passed its read-back checks (run record *Layout of the ingest-rate
 mend*, sections Top routed with the three fixes and Project checks on the
-layout with the three fixes). The one ``make signoff`` from a clean checkout
-that the requirements call sign-off has not been run on release 1.2. Every
-figure below comes from that build.
+layout with the three fixes). ``make signoff`` from a clean checkout at
+``87a5f49``, whose stage inputs are release 1.2's, made the same layout
+again and read SIGNOFF PASS at both levels with every project check
+passing, so release 1.2 is signed off (run record *make signoff from a
+clean checkout, release 1.2's design*). Every figure below comes from that
+build.
 
 Outline and pins
 ----------------
@@ -376,5 +379,4 @@ that cross a level.
 Open items
 ----------
 
-The sign-off pending list of release 1.2 is empty. One ``make signoff`` from
-a clean checkout has not been run on it.
+None. The sign-off pending list of release 1.2 is empty.

@@ -12,9 +12,7 @@ once and placed ``LANES`` = 6 times. Each lane contains eight
 Ports, bit fields, transfer rules and the order of results are specified in
 *Montauban-KPS interfaces*, which the testbench and the reference model are
 written from. This page explains how the design meets that contract. Both
-levels of this design are routed, and the sign-off command passes at both on
-release 1.2's build; the one ``make signoff`` from a clean checkout that the
-requirements call sign-off has not been run on it. Here the cell
+levels of this design are routed and signed off (release 1.2). Here the cell
 counts and areas come from synthesis, the rates from the testbench and the
 outlines from the floorplan, and every other figure is a planned target, a
 value derived from one, an estimate or a figure of the kit, as the text says.

@@ -432,3 +432,33 @@ flow reports it.
      - FAIL drc and electrical (one pin at 334.4 ps slew, SS); flat skew 108.2 ps at SS
      - `rate_mend_layout.rst`
 
+   * - rate mend: top routed with the three fixes
+     - kps_top
+     - final stage
+     - +19.4
+     - 0
+     - +20.4 (SS), +6.3 (FF)
+     - 
+     - 0 markers
+     - 143 cells added; 11 clock leaves moved; 3 long nets split; one dealer clock leaf split
+     - `rate_mend_layout.rst`
+   * - rate mend: top sign-off run on that build (release 1.2)
+     - kps_top
+     - sign-off run
+     - +19.4
+     - 0
+     - +6.3 (FF)
+     - 
+     - 0
+     - SIGNOFF PASS, 29 passed; flat skew 99.2 ps at SS, flat hold +2.0 ps at FF
+     - `rate_mend_layout.rst`
+   * - make signoff from a clean checkout at 87a5f49 (release 1.2's inputs)
+     - both
+     - to GDS and sign-off
+     - +19.4
+     - 0
+     - +20.4 (SS), +6.3 (FF)
+     - 
+     - 0 markers
+     - SIGNOFF PASS kps_lane (29) and kps_top (30), every project check passes; release 1.2's layout made again
+     - `release_1_2_clean_run.rst`

@@ -11,9 +11,11 @@ chunk of every tied key.
 
 ![kps_top as routed: six lanes in two rows with their eight SRAMs each, the spine slices between the rows, the west and east columns of top logic, and the clock tree](runs/kps_top_final.png)
 
-Status: the sign-off command passes at both levels on main's build, but
-the one `make signoff` from a clean checkout that the requirements call
-sign-off has not been run on it. `signoff run
+Status: main's design is signed off at both levels. `make signoff` in a
+clean clone at `87a5f49`, whose stage inputs are release 1.2's, rebuilt both
+levels to GDS, read `SIGNOFF PASS kps_lane: 29 passed` and `SIGNOFF PASS
+kps_top: 30 passed`, and passed every project check; it made release 1.2's
+layout again (`runs/release_1_2_clean_run.rst`). `signoff run
 signoff/kps_top.toml -j 7 --record` read `SIGNOFF PASS kps_top: 29 passed`
 on the top built at `a3af2c9`, and `signoff run signoff/kps_lane.toml -j 4
 --record` read `SIGNOFF PASS kps_lane: 28 passed` on the lane at `07a02ff`;
@@ -54,9 +56,10 @@ drivers to a target taken from the earliest sink.
 
 ## Releases
 
-Release 1.2 is commit `20492c3`. The sign-off command read SIGNOFF PASS
-at both levels on its build, and every project check passed; the one `make
-signoff` from a clean checkout has not been run on it. Its build is the
+Release 1.2 is commit `20492c3`, signed off: `make signoff` from a clean
+checkout at `87a5f49`, whose stage inputs equal it, read SIGNOFF PASS at
+both levels and passed every project check (`runs/release_1_2_clean_run.rst`).
+Its build is the
 lane of `07a02ff` and the top of `a3af2c9` (`runs/rate_mend_layout.rst`);
 the commits between change only records and documents, so `make` rebuilds
 none of its stages. Its sign-off figures are in `runs/signoff.csv`.
@@ -147,14 +150,13 @@ Closed on main since:
 - the lane's input budgets derived from the clock budget's spreads, and the
   lane laid out again to SIGNOFF PASS against them;
 - the top laid out again on that lane to SIGNOFF PASS, and every project
-  check on that build, flat skew included (release 1.2).
+  check on that build, flat skew included (release 1.2);
+- one `make signoff` from a clean checkout for release 1.2's design, which
+  made the same layout and passed at both levels.
 
 `signoff/pending` is empty.
 
 Open:
-- One `make signoff` from an empty build folder has not yet been run end
-  to end on one commit for release 1.2: its lane and top stages ran at
-  `07a02ff` and `a3af2c9`, and the stages' stamps hash their inputs.
 - The eight-lane derivative `kps_top8` is not part of main. Its placement
   study is recorded in `runs/kps_top8_placement.rst`.
 
@@ -256,7 +258,7 @@ Open:
 | `make top-eco` | the timing ECO on the routed top, its threshold swaps and the hold ECO stage on the input ports and slow clock leaves (part of `make top-final`) |
 | `make handoff` | hand-off views of both levels, their manifest and read-back checks |
 | `make scan-shift`, `make flat-checks` | the project's own scan, flat timing, clock and share checks (`-fails` targets show each failing on a bad input) |
-| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, from a clean checkout (about five hours by the stage times in `runs/signoff_rebuild.rst`) |
+| `make signoff` | both levels to GDS, both sign-off runs and the project's own checks, from a clean checkout (5 h 39 min in `runs/release_1_2_clean_run.rst`) |
 | `make flat-lane-latency-SS`, `-FF` | the lane's clock latency behind the top's tree, flat, and the lanes' balance against the top flops (a measurement, no check) |
 | `make release-excerpts` | short excerpts of the worst paths and congestion for `runs/` (`runs/signoff_paths.txt`) |
 
